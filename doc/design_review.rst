@@ -1,0 +1,233 @@
+==========================
+maracaibo-rc design review
+==========================
+
+The plan was reviewed before any design work by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Every fault below was shown with a failing case, and the plan
+was fixed before the specification was written. The last column names the bench run, script or
+sign-off check that covers the fix. Bench runs are those of the maracaibo-rc specification,
+section Verification.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Gapless frames with base QP 30 then 36 and new weights. The last Cr block of frame f is
+       still in the lanes about 140 cycles after frame f+1's first beat, so any single switch
+       point quantizes part of a frame at the wrong QP, reads the wrong history bank, or misses
+       the next drain (latency up to 666 cycles).
+     - high
+     - Frame-boundary hold. A frame's first beat waits until the previous frame's last decision
+       has left, and every per-frame value changes at that point.
+     - ``frames``: lane sums and decisions equal the model, latency at most 170.
+   * - DR-2
+     - The first decision after reset reads a history word that was never written. RTL gives X,
+       and a gate simulation from random memory gives a different ratio on each start. The same
+       happens after 34 to 68 rows and for one-row frames whose counts return late.
+     - high
+     - Written-row count per bank, cleared by reset, size change and ``hist_reset``. Ratio 1.0
+       beyond it. Each word is written once, when its count is booked.
+     - Sign-off gate simulation from random and all-ones starts. ``history``, ``core_reset``.
+   * - DR-3
+     - A hand-built trunk with about 80 ICGs of unequal load. An ICGx4 at SS takes 37 ps at
+       11.5 fF and 81 ps at 46 fF, so gated branches differ by 45 ps before any wire mismatch,
+       and the kit's own record of such a tree shows 84 ps of skew.
+     - high
+     - No hand trunk. The tool builds the tree from the pin through the gates, ICG loads are
+       bounded, and the SRAM clock pins join the register tree.
+     - Own insertion and skew script on the routed database at SS and FF (350 ps, 80 ps).
+       Sign-off port skew.
+   * - DR-4
+     - A drain before every block of the last CTU. After a 32x32 block, a last CTU of 8x8 TUs
+       stalls 480 + 16 x 24 = 864 cycles, 22% of a 4-CTU row. ``s_coef_tready`` also depended on
+       TUSER within the cycle, leaving 161 ps from pin to pin.
+     - medium
+     - Drain only at the last beat of each Cb block of the row's last CTU, with a registered
+       ``s_coef_tready`` and a fixed 128-cycle threshold. At most 384 stall cycles a row.
+     - ``drain``: stall at most 384 a row, latency at most 170. Sign-off timing shows no path
+       from ``s_coef_tuser`` to ``s_coef_tready``.
+   * - DR-5
+     - ``m_dec_ready`` low for 2.5 row times on a one-CTU-wide frame. The lanes run on and
+       overwrite row r+1's sums, so a decision is lost.
+     - medium
+     - One-row hold register per lane. The drain also waits until the controller has room.
+     - ``backpressure``: one decision per row, in order, equal to the model, and the input
+       stalls.
+   * - DR-6
+     - Base QP 50. Lanes +1 to +3 clip to QP 51 and tie, and the tie rule issues +3, which is
+       QP 53 and wraps to QP 1 downstream. Base QP 0 or 1 asks for negative QPs.
+     - medium
+     - The decision carries the clipped offset, so lanes with one QP form one candidate.
+     - Model unit tests and ``frames`` at base QP 0, 1, 49, 50 and 51.
+   * - DR-7
+     - A ring write or ``ring_rst_n`` lands after the core has seen the request but before it
+       has copied the set, so the core loads a mix of old, new and reset values. ``rst_n`` alone
+       returns the core to defaults while the ring still holds the programmed set.
+     - medium
+     - Holding register that is frozen for the whole handshake. Four-phase handshake. After
+       ``rst_n`` the core asks for a full copy and holds ``s_cmd_ready`` low until it arrives.
+     - ``reset_sweep``: the core holds the whole old or the whole new set in every case.
+   * - DR-8
+     - Rows 40 and 41 are decided, ``rst_n`` pulses, and their counts arrive after it, one in
+       the first cycle. Untagged, they are booked as rows 0 and 1 of the next frame, or every
+       later count is off by one.
+     - medium
+     - Decisions carry row and parity, counts echo them, and unmatched counts are dropped.
+     - ``core_reset``, ``counts``: fullness and later decisions equal the model.
+   * - DR-9
+     - With the platform's 2 um halo, a 15 um channel between SRAMs leaves 11 um of rows, under
+       the 14 um that a tap row needs, and the read-data flops and SRAM hold buffers land there.
+     - medium
+     - 20 um channels. A0 and B0 flush with the west edge.
+     - Own floorplan check in CI: every row segment beside a macro is at least 14 um and holds
+       taps. Sign-off placement.
+   * - DR-10
+     - With the clock pin over a corner SRAM, the first buffer is 44 um away. Pin to the farthest
+       gate, one ICG (52 to 81 ps) and OCV come to about 350 to 380 ps.
+     - medium
+     - Root buffer in buffer A's channel near the corner, M5 clock wires, bounded ICG loads,
+       SLVT allowed on clock cells, a budget per segment with 30 ps in reserve.
+     - Own insertion script after clock tree synthesis and on the routed database at SS.
+   * - DR-11
+     - At SS 100 C, 50,000 cells at the 32% SLVT limit leak about 1.3 mW. With 8% of flops
+       ungated and the upper tree running, idle is about 2.1 mW against 12 to 15 mW at full
+       load, 14 to 18%. At TT the miss would not show.
+     - medium
+     - Every power figure at SS 100 C. SLVT only where a path needs it, leakage recovered from
+       slack, gating aimed at 96%.
+     - Own power script for idle, 4K30 and full load at SS with each run's activity (at most
+       15% and 35%).
+   * - DR-12
+     - A 32x32 CTU followed by a CTU of 4x4 blocks leaves 64 finished blocks unread. A 16-entry
+       descriptor queue stalls the input 384 cycles in mid-row.
+     - medium
+     - 65-entry queue, derived in the specification.
+     - ``drain`` with alternating 32x32 and all-4x4 CTUs: ``s_coef_tready`` drops only in a
+       row's last CTU or at a frame start.
+   * - S-1
+     - ``s_cmd_ready`` formed from inputs in the same cycle. 470 ps in and 470 ps out leave
+       nothing for logic.
+     - low
+     - Every port comes from a register beside its pin.
+     - Sign-off port budgets.
+   * - S-2
+     - A gated stage keeps a stale valid bit through reset, because its clock is off.
+     - low
+     - Clock-gate enables include the reset. Valid bits clear when a stage empties.
+     - Own four-state reset simulation. Sign-off gate simulation.
+   * - S-3
+     - Flat synthesis merges the lanes' equal input registers into one flop group that drives
+       twelve quantizers across the die, after a 218 ps SRAM access.
+     - low
+     - Each lane's input register also holds the lane's own shift, so no two lanes hold equal
+       contents. Synthesis keeps the module hierarchy as well.
+     - Sign-off timing of the spine-to-lane paths.
+   * - S-4
+     - SRAM hold buffers (about five per input) and scan add about 10% after synthesis, so a
+       lane count chosen on the synthesized count overshoots.
+     - low
+     - ``LANES`` is chosen on the placed count.
+     - First synthesis and placement record in the run table.
+   * - S-5
+     - The platform's SRAM model ORs each write into the old word, so simulation disagrees
+       with the model after the first rewrite. A scan pattern could write an array.
+     - low
+     - A corrected SRAM model with the same ports, named in the sign-off configuration.
+       ``ce_in`` is held low while ``scan_en`` is high.
+     - Every bench run. Own scan shift simulation.
+   * - S-6
+     - The final block's reads wait for a write to the same SRAM and break the latency budget.
+     - low
+     - The rows of a group alternate between the buffer's two SRAMs.
+     - ``drain``, ``workload``: latency at most 170.
+   * - S-7
+     - ``F`` runs below 0 after a row far under target, or above the buffer size.
+     - low
+     - ``F`` is clamped to 0 and to ``B16`` at every update.
+     - Model unit tests. ``backpressure`` with a small buffer.
+   * - S-8
+     - A count and a decision meet in one cycle, and the order of their updates is undefined.
+     - low
+     - Snapshot rule, and both terms added and clamped once.
+     - ``counts``.
+   * - S-9
+     - Ring bytes arrive during ``ring_rst_n``, and the tail of a cut packet is parsed as a new
+       packet.
+     - low
+     - The node ignores its input in reset and frames a packet only after an idle cycle.
+     - ``ring``, ``reset_sweep``.
+   * - S-10
+     - The last row of a 2160-line frame is half high but gets a full row target.
+     - low
+     - ``T = (row_target * k) >> 2`` for a last row of k quarter rows.
+     - ``frames`` with last rows of 3, 2 and 1 quarters.
+   * - S-11
+     - The reverse diagonal scan is defined only for 4x4 blocks.
+     - low
+     - The same scan orders the groups of every block size, in the model and in the RTL.
+     - Model unit tests. Lane sums in ``drain`` and ``workload``, which use every block size.
+   * - S-12
+     - An all-zero row leaves an undefined ratio for the next frame.
+     - low
+     - Defined by the count rules, with ratio 1.0 for a zero estimate (second review, case 6).
+     - ``history``.
+
+Second plan review
+==================
+
+A second pass over the plan found six cases in the rules for decisions and counts. They were
+settled in the specification before the RTL was written, and their tests are in the bench runs
+named below. Whether those runs pass is recorded in the bench results, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 40 22
+
+   * - Case
+     - Failing case
+     - Handling in the specification
+     - Bench run
+   * - 1
+     - At 4K120 the coder needs about 130,000 cycles a row while rows end about 92,500 cycles
+       apart, so rows are decided but not yet counted, and the virtual buffer had no rule for
+       them.
+     - The chosen corrected estimate is booked into ``F`` at the decision and replaced by the
+       actual bits when the count arrives. The snapshot rule defines which counts a decision
+       includes when both meet.
+     - ``history`` (counts 20 rows late), ``counts`` (count and decision in one cycle)
+   * - 2
+     - Outstanding decisions were unbounded, but each needs a stored estimate. One 4K frame at
+       full rate leaves about twenty rows outstanding.
+     - A table of 32 tagged entries. The row-end drain also waits for a free entry.
+     - ``history`` (counts 20 rows late), ``backpressure``
+   * - 3
+     - After a core reset alone, the rest of the old frame was taken as the new frame, because
+       the source may not withdraw a beat.
+     - ``frame_first`` marker in TUSER. After a reset, beats are discarded up to the marker, and
+       the marked beat is held until its frame command has arrived.
+     - ``core_reset``
+   * - 4
+     - A count from before a core reset could match a new decision.
+     - Epoch bit in the tag, taken from the frame command. The encoder toggles it after every
+       core reset.
+     - ``core_reset``, ``counts``
+   * - 5
+     - After a frame-size change, a late count made a cleared history word valid again.
+     - At a history clear, every outstanding decision is excluded from the history. Its count
+       still updates ``F``.
+     - ``frames`` (size changes with late counts), ``history``
+   * - 6
+     - A row with a zero estimate stored a correction of almost 4.0.
+     - The ratio is 1.0 (0x4000) whenever the stored estimate is zero, in the model and the
+       RTL.
+     - ``history`` (a zero row followed by a busy one)

@@ -1,0 +1,785 @@
+==========================
+maracaibo-rc specification
+==========================
+
+Design
+======
+
+maracaibo-rc is the constant-bit-rate rate controller of one HEVC encode pipeline. It picks one QP
+offset for every 32-line CTU row of a 4:2:0 frame, without lookahead, before that row's entropy
+pass. Each transform coefficient of the row is quantized at every candidate QP in parallel, and the
+coded bits that each QP would cost are estimated from level statistics. The estimate is corrected by
+what the same row of the previous frame really cost, and a virtual-buffer check then picks the
+offset.
+
+The block is hardened as one flat level, ``maracaibo_rc``, on ASAP7 at 1.0625 GHz (941 ps). It
+holds about 50,000 placed cells and six ``fakeram_256x64`` SRAMs. The encoder chip has two encode
+pipelines with one identical instance each. Ports, field layouts and the register map are given in
+the maracaibo-rc interface document, and the chip-level view in the maracaibo-rc integration notes.
+
+Coefficients enter on the west edge and decisions leave on the east edge. The floorplan follows
+that order, from the CTU buffers in the west through the lanes to the controller in the east.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function
+     - Notes
+   * - ``rc_ingest``
+     - AXI4-Stream slave. Decodes TUSER, writes each CTU into buffer A or B and queues one
+       descriptor per finished transform block.
+     - Drives ``s_coef_tready``: frame-boundary hold, row-end drain, room checks.
+   * - ``rc_ctu_buffer`` (2)
+     - Two ``rc_sram`` each, 2 x 256 x 64 bits, room for 2,048 coefficients. A CTU holds at
+       most 1,536.
+     - The buffers alternate by CTU.
+   * - ``rc_scan_reader``
+     - Reads every finished block back in reverse diagonal scan, two coefficients a cycle, with
+       position, group and block flags.
+     - SRAM data is registered beside the macro before it fans out.
+   * - ``rc_broadcast``
+     - Spine register that carries the coefficient pair towards every lane.
+     - Each lane registers its own copy at its input.
+   * - ``rc_lane`` (``LANES``)
+     - Two ``rc_quant``, one ``rc_level_stats``, one ``rc_estimator``, the row accumulator and a
+       one-row hold register.
+     - The gated input register isolates the multipliers. It is never shared between lanes.
+   * - ``rc_quant``
+     - HEVC quantizer with register-set deadzone, truncating.
+     - About a 16 x 15 bit product, pipelined.
+   * - ``rc_level_stats``
+     - Per 4x4 group in reverse scan: nonzero, greater-than-one and greater-than-two counts,
+       remainder length with Rice update, last position.
+     - Serial inside a group at two levels a cycle.
+   * - ``rc_estimator``
+     - Weighted sum of the counts with Q4.4 weights, in 1/16-bit units, summed over the row.
+     - The weights are shared by every lane.
+   * - ``rc_controller``
+     - Row-end correction, virtual-buffer check and offset choice. Holds the outstanding-decision
+       table and books returned bit counts.
+     - Drives ``m_dec_*`` and ``s_bits_ready``.
+   * - ``rc_frame_cmd``
+     - Takes frame commands and holds the pending and the active frame parameters.
+     - Drives ``s_cmd_ready``.
+   * - ``rc_history``
+     - Two ``rc_sram`` banks that alternate by frame, one word per CTU row, and a written-row
+       count per bank.
+     - A word is written once, when its row's count has been booked.
+   * - ``rc_ratio_div``
+     - Sequential divider, actual over estimated bits to Q2.14, saturating.
+     - One quotient bit a cycle, off the decision path.
+   * - ``rc_ring_node``
+     - Register ring node on ``ring_clk`` with the shadow configuration and status registers.
+     - Addressed by hop count, so both instances are identical.
+   * - ``rc_config_cdc``
+     - Carries the configuration to ``clk`` and the status back.
+     - One four-phase handshake over holding registers.
+   * - ``rc_sram``, ``rc_clock_gate``, ``rc_sync``, ``rc_reset_sync``
+     - Wrappers for the SRAM with its clock gate, the ICG with test enable, the two-flop
+       synchronizer and the reset synchronizer.
+     - Every macro, gate and synchronizer sits behind one of these.
+
+``LANES`` is 6. Lane ``i`` works at offset ``i - floor((LANES - 1) / 2)``, so the six lanes cover
+-2 to +3. ``LANES`` may move between 4 and 8 after trial synthesis to bring the placed count
+nearest 50,000 cells, and everything below is written for any value in that range. Hold buffers
+at the SRAM inputs and scan add about a tenth to the synthesized count, so the choice is made on
+the placed count.
+
+Coefficient path
+================
+
+A transform block arrives in raster order, two horizontally adjacent coefficients a beat, and
+blocks arrive in HEVC coding order. The last block of a CTU is a Cr block of at most 16x16
+(128 beats) that directly follows its Cb block. The ingest packs two beats into one 64-bit word,
+so a 4x4 group is four words, and the rows of a group alternate between the two SRAMs of a
+buffer. The reader can then fetch a whole group row pair with one read of both banks, and the
+final block's reads never wait for a write.
+
+A block is read only after its last coefficient has been written. The reader sends one pair a
+cycle to the spine, and every lane takes exactly two coefficients a cycle, which is the peak
+input rate. The lanes have no backpressure. The controller takes the row sums of all lanes
+together once the row's last pair has passed the estimators.
+
+Algorithm
+=========
+
+The model and the RTL implement exactly the rules below. Every intermediate value is an exact
+integer, and no sum or product wraps. Values are in 1/16-bit units unless they are named bits.
+
+Scan order
+----------
+
+The up-right diagonal scan of an n x n grid walks the anti-diagonals d = 0, 1, 2 and so on. Each
+diagonal runs from (x = 0, y = d) towards (x = d, y = 0), skipping positions outside the grid.
+For a 4x4 group this gives the positions below, scan index 0 to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - (x, y)
+     - 0,0
+     - 0,1
+     - 1,0
+     - 0,2
+     - 1,1
+     - 2,0
+     - 0,3
+     - 1,2
+     - 2,1
+     - 3,0
+     - 1,3
+     - 2,2
+     - 3,1
+     - 2,3
+     - 3,2
+     - 3,3
+
+A block of size N has G = (N/4)^2 groups, ordered by the same diagonal scan over the
+(N/4) x (N/4) grid of groups, so group 0 is the DC group. Every block size is processed in
+reverse: groups from G-1 down to 0, and inside each group scan indices 15 down to 0. Pair p of a
+group carries scan indices 15-2p and 14-2p, the higher index first.
+
+Lane QP and quantizer
+---------------------
+
+* ``bqp = min(base_qp, 51)``, and lane ``i`` works at
+  ``qp_i = clip(bqp + i - floor((LANES - 1) / 2), 0, 51)``.
+* ``scale = [26214, 23302, 20560, 18396, 16384, 14564][qp_i mod 6]``.
+* ``qbits = 21 + floor(qp_i / 6) - log2(N)``, which lies between 16 and 27.
+* ``level = (abs(c) * scale + (deadzone << (qbits - 9))) >> qbits``, with ``abs(-32768) = 32768``
+  and the 9-bit ``deadzone`` from the configuration.
+
+The largest level comes from QP 0 in a 32x32 block:
+(32768 x 26214 + 511 x 2^7) >> 16 = 13,107, so a level fits in 14 bits.
+
+Level statistics
+----------------
+
+Each lane counts the following over every block of the row, processing levels in reverse scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 84
+
+   * - k
+     - Count
+     - Rule
+   * - 0
+     - ``nz``
+     - Levels above 0.
+   * - 1
+     - ``gt1``
+     - Levels above 1.
+   * - 2
+     - ``gt2``
+     - Levels above 2.
+   * - 3
+     - ``rem``
+     - Remainder bits. The Rice parameter ``kr`` is 0 at the start of every group. For each level
+       L in reverse order with L >= 3, ``q = (L - 3) >> kr`` and the length is ``q + 1 + kr`` if
+       q < 4, else ``3 + 2 * bitlen(q - 3) + kr`` (``bitlen(1) = 1``). After each level, ``kr``
+       becomes ``min(kr + 1, 4)`` if ``L > 3 << kr``.
+   * - 4
+     - ``sig``
+     - The last position is the first nonzero level met in reverse order. Its scan index inside
+       its group is added, and 16 is added for every later group (in reverse order) that holds a
+       nonzero level.
+   * - 5
+     - ``csbf``
+     - ``max(g_last - 1, 0)``, where ``g_last`` is the index of the group that holds the last
+       position.
+   * - 6
+     - ``last``
+     - For a block with a nonzero level, ``f(x_last) + f(y_last)`` with the last position's
+       coordinates in the block. ``f(v) = g + 1``, plus ``(g >> 1) - 1`` when g > 3, where g is
+       0, 1, 2, 3 for v = 0 to 3, then 4 (4-5), 5 (6-7), 6 (8-11), 7 (12-15), 8 (16-23) and
+       9 (24-31).
+   * - 7
+     - ``blk``
+     - 1 for every block, coded or not.
+
+A block whose levels are all zero adds only ``blk``.
+
+Row estimate
+------------
+
+``E = w_0 n_0 + w_1 n_1 + ... + w_7 n_7``, summed over the row with the eight unsigned 8-bit Q4.4
+weights of the configuration. E is kept in 32 unsigned bits. A row holds at most 128 CTUs of
+1,536 coefficients, 196,608 coefficients, and at most 12,288 blocks (all 4x4). The bound per row
+follows from the counts' own limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counts
+     - Limit per row
+     - Reason
+   * - ``nz``, ``gt1``, ``gt2``
+     - 3 x 196,608 = 589,824
+     - At most one each per coefficient.
+   * - ``rem``
+     - 31 x 196,608 = 6,094,848
+     - A 14-bit level at ``kr = 0`` gives 3 + 2 x 14 = 31 bits, the longest remainder.
+   * - ``sig``
+     - 196,608
+     - At most 15 + 16(G - 1) per block, below N^2.
+   * - ``csbf``, ``blk``
+     - 2 x 12,288 = 24,576
+     - At most one each per block.
+   * - ``last``
+     - 26 x 12,288 = 319,488
+     - ``f(31) = 13`` per coordinate.
+   * - Sum
+     - 7,225,344
+     -
+
+With every weight at 255 this gives E <= 1,842,462,720, below 2^31, so 32 bits hold E with a bit
+to spare. The corrected estimate below is up to four times larger and is carried in 34 bits.
+
+Decision
+--------
+
+The controller decides row ``r`` of the current frame when it takes the row's lane sums. ``F``
+is the virtual-buffer fullness (32 bits, unsigned), ``B16 = buffer_size << 4``,
+``L16 = target_level << 4``, ``T16 = T(r) << 4`` and ``g = gain_shift``. The row target ``T(r)``
+is ``row_target`` for every row but the last, and ``(row_target * k) >> 2`` for the last row of a
+frame whose height leaves k quarter rows in it (k = 4 for a full row).
+
+#. Ratio. The read bank is the bank of the other parity than the current frame's.
+   ``R`` is that bank's word for row ``r`` if ``r < written_rows[read bank]``, else ``0x4000``
+   (1.0).
+#. Correction of every lane. ``C_i = (E_i * R + 0x2000) >> 14``.
+#. Demand. ``D = max(T16 + ((L16 - F) >>> g), 0)``, with a signed difference and an arithmetic
+   shift that rounds towards minus infinity.
+#. Scores. ``over_i = (F + C_i - T16 > B16)`` and ``err_i = abs(C_i - D)``.
+#. Choice. The lane with the smallest pair ``(over_i, err_i)``, compared in that order, is chosen.
+   Ties go to the higher lane index, which is the higher QP.
+#. Decision word. Estimate ``min(C_sel >> 4, 0xFFFFF)`` in bits, QP ``qp_sel``, offset
+   ``qp_sel - bqp``, row ``r``, frame parity and epoch.
+#. Fullness. ``F = clamp(F + C_sel - T16, 0, B16)``.
+#. Outstanding entry. When the decision is accepted on the link, an entry
+   ``{tag, E_sel, C_sel, excluded = 0}`` is added, with the tag ``{epoch, parity, r}``.
+
+Lanes that clip to one QP see the same coefficients at the same QP, so their estimates and scores
+are equal. They tie, the highest index wins, and the offset carried is that lane's clipped QP
+minus ``bqp``. The issued QP is therefore always between 0 and 51.
+
+The decision of row ``r`` uses ``F``, ``written_rows`` and the history word as they stand in the
+cycle in which the controller takes row ``r``'s sums. An update that lands at the end of that
+cycle is not included. The interface document gives the cycle at which each update lands.
+
+Count booking
+-------------
+
+A count is booked only if its tag equals the tag of the oldest outstanding entry. Any other count,
+including one that arrives while the table is empty, is dropped and counted in ``COUNTERS``. A
+booked count does the following.
+
+#. ``F = clamp(F + (count << 4) - C_entry, 0, B16)``. If a decision and a count update ``F`` in
+   the same cycle, both terms are added and the sum is clamped once.
+#. Unless the entry is excluded, the ratio ``Q = 0x4000`` if ``E_entry = 0``, else
+   ``Q = min(floor(count * 2^18 / E_entry), 0xFFFF)``. ``Q`` is written to bits 15:0 of row
+   ``row`` in bank ``parity``, with the other bits 0. If ``row = written_rows[parity]``, then
+   ``written_rows[parity]`` becomes ``row + 1``.
+#. The entry is removed from the table.
+
+``B16`` in both updates is taken from the active configuration at the time of the update. The
+ratio is actual over estimated bits in Q2.14, because ``count * 2^14 / (E / 16)`` equals
+``count * 2^18 / E``.
+
+Frame start
+-----------
+
+The ingest holds a frame's first beat (``frame_first``) until the frame can start, and the frame
+starts when that beat is taken. This needs a pending frame command, and the previous frame's last
+decision must have been accepted on the link (or no frame has run since reset). At that point the
+pending command and the configuration last received from the ring become active, and the parity
+toggles. The first frame after a core reset has parity 0.
+
+A history clear happens if the command sets ``hist_reset``, if the width or height differs from
+the previous frame, or if this is the first frame after a core reset.
+
+* On a clear, ``written_rows`` of both banks becomes 0 and every outstanding entry becomes
+  excluded.
+* Otherwise ``written_rows`` of the bank that this frame writes (its own parity) becomes 0, and
+  every outstanding entry of that parity becomes excluded.
+
+An excluded entry still updates ``F`` when its count is booked, but never writes the history. A
+core reset sets ``F`` to 0, both written-row counts to 0, empties the table, drops any pending
+command and arranges for the next frame to get parity 0.
+
+Flow control
+============
+
+Inside a row the input runs at one beat a cycle. Three rules stall it, and ``s_coef_tready`` is a
+register, so it never depends on an input in the same cycle.
+
+* Frame-boundary hold. A frame's first beat is taken into a CTU buffer only after the previous
+  frame's last decision has left. Every per-frame value (command fields, ring configuration, history bank and
+  lane QPs) changes at that single point, so every unit sees one set per frame.
+* Row-end drain. At the last beat of each Cb block of a row's last CTU, ``s_coef_tready`` is held
+  low until the reader has at most 128 cycles of work left, the lanes' hold registers are free,
+  and the outstanding table, counting the decision in progress, has an entry free for this
+  row.
+* Buffers. The input also stalls when the descriptor queue is full or when the next CTU buffer
+  has not yet been read out.
+
+After a core reset, and between frames, a beat without ``frame_first`` is discarded with
+``s_coef_tready`` high and counted in ``COUNTERS``. The marked beat is held until its frame can
+start. Inside a frame ``frame_first`` is ignored. A frame ends with the ``s_coef_tlast`` of its
+last CTU, after rows x width CTUs.
+
+Sizes and margins
+=================
+
+Descriptor queue
+----------------
+
+At full rate the input and the reader both move two coefficients a cycle, so the reader's backlog
+never shrinks by itself. It grows to the read time of the largest block it has waited for, at
+most 512 cycles after a 32x32 block. If that backlog is followed by 4x4 blocks, each of which
+takes 8 beats, 512 / 8 = 64 finished blocks wait for the reader. With one entry of slack the
+queue has 65 entries and never stalls the input in mid-row.
+
+Outstanding decisions
+---------------------
+
+A 4K frame (3840 x 2160) is 120 CTUs wide and has 68 rows, the last one half high. At full rate
+a row takes 120 x 768 = 92,160 cycles plus at most 384 cycles of drain, about 92,500. At 120
+frames a second the entropy coder has 1.0625 GHz / (120 x 68) = 130,208 cycles per row. Over a
+frame it therefore falls 68 x (1 - 92,544 / 130,208) = 19.7 rows behind, and it catches up in
+the idle time before the next frame. About 21 decisions are then outstanding, counting the row
+that the coder is still on. The table holds 32 entries, which leaves 11 rows of margin. The
+drain lets a row end pass only while an entry is free for that row, so a coder that falls further
+behind stalls the input at a row end instead of losing a row.
+
+Decision latency
+----------------
+
+The decision must leave at most 170 cycles after the row's last beat is accepted, with
+``m_dec_ready`` high. The drain releases the input only when the reader has at most 128 cycles of
+work left. The final Cr block (at most 16x16, 128 beats) then arrives while that work is done, so
+only the Cr block itself remains to be read when the row's last beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget, cycles
+   * - Last word written, first group of the final block read (front)
+     - 6
+   * - Final block read at two coefficients a cycle, 16x16 (front)
+     - 128
+   * - Spine register
+     - 1
+   * - Lane: input register, quantizer, statistics, estimator, row sum
+     - 13
+   * - Controller: ratio, correction, scores, choice, output register
+     - 12
+   * - Total
+     - 160
+   * - Margin to the specification's 170
+     - 10
+
+The testbench reports the worst latency among rows whose decision saw ``m_dec_ready`` high from
+the row's last beat to the handshake.
+
+Drain bound
+-----------
+
+The backlog at the end of any block is at most 512 cycles, and every stall cycle reduces it by
+one. The first drain of a row's last CTU therefore stalls at most 512 - 128 = 384 cycles. After
+it the backlog stays at 128 or below for the rest of the CTU. A CTU with more than one Cb block
+has luma blocks of at most 16x16 (128 cycles), and a CTU with a 32x32 luma block has only one Cb
+block. The stall is thus at most 384 cycles a row when the output links are not backpressured.
+
+Throughput
+----------
+
+The drain and the frame hold are the only losses at full rate. On a 4K row, 384 / 92,160 is
+0.4%, so 4K120 runs at 68 x 92,544 / 8,854,167 = 71% occupancy. A frame 16 CTUs wide has
+12,288-cycle rows and loses 384 / 12,288 = 3.1%. Even a one-row frame of that width, with the
+170-cycle frame hold, gives 2 x 12,288 / (12,288 + 384 + 170) = 1.91 coefficients a cycle, so the
+workload run must report at least 1.9.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - Port at the northwest corner of the north edge
+     - 941 ps in ``func``, 10 ns in ``shift``
+     - Everything except the ring node
+   * - ``ring_clk``
+     - Port on the north edge
+     - 10 ns, asynchronous to ``clk``
+     - Ring node, ring side of the crossing
+
+There are two modes, ``func`` and ``shift``. Scan shift runs at 100 MHz on both clocks. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and assert asynchronously at the pin. Each passes a
+two-flop reset synchronizer in its own domain and then acts synchronously, because the ASAP7 scan
+flops have no asynchronous reset. Clock-gate enables include the reset, so gated flops clear
+too. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Reset
+     - Minimum
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Ingest, descriptor queue, reader, spine, lanes, controller (``F = 0``, empty table, no
+       decision pending), written-row counts, pending and active frame command, the core's
+       received configuration flag, active configuration (to reset values), status counters.
+     - Ring node and shadow registers. SRAM contents, which are not read before they are
+       rewritten.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Ring node (shadow registers to reset values, packet framing), status copy (reads 0),
+       ring side of the handshake.
+     - Everything on ``clk``, including the active and received configuration.
+
+The minimum lengths are enough for the following reasons.
+
+* The synchronizer asserts its output as soon as the pin falls and releases it two edges after
+  the pin rises. A 4-cycle pulse therefore gives every register at least five clock edges in
+  reset, and one edge clears any of them, gated or not.
+* No pipeline or state machine needs more than that one edge. Data registers behind a cleared
+  valid bit need no reset of their own.
+* Neither reset has to span a cycle of the other clock. After ``rst_n`` the core keeps its request
+  low for 15 ``clk`` cycles and then waits for the ring's acknowledge to drop before it asks
+  again, so a core reset may cut any phase of a transfer. After ``ring_rst_n`` the acknowledge is
+  low and the holding register follows the shadow registers, so a request that waits across the
+  ring reset is answered with reset values, never with a part of an old set.
+
+After ``rst_n`` alone, beats are discarded until a ``frame_first`` beat arrives, and that beat is
+held until a frame command has been accepted. ``s_cmd_ready`` stays low until the core has
+received a full configuration copy. Counts for decisions made before the reset find an empty
+table or a different epoch and are dropped. The encoder toggles the epoch in its commands after
+every core reset, because the parity restarts at 0.
+
+After ``ring_rst_n`` alone, the ring forgets every write. The core keeps running with its active
+set, receives the reset values with a later copy, and applies them at the next frame start.
+
+Crossings
+---------
+
+Only the configuration (133 bits) and the status (64 bits) cross between the clocks, both over
+one four-phase handshake.
+
+#. The core loads its status into ``status_hold`` and raises ``req``.
+#. The ring side sees the synchronized ``req``, copies ``status_hold`` and raises ``ack``.
+   ``config_hold`` follows the shadow registers only while ``ack`` is low and either the
+   synchronized ``req`` is low or the ring side is in reset, so it is frozen from then on.
+#. The core sees the synchronized ``ack``, copies ``config_hold`` into its received set, marks
+   it valid and drops ``req``.
+#. The ring side drops ``ack`` when ``req`` has gone low. The core waits for the synchronized
+   ``ack`` to fall and at least 15 cycles after ``req`` fell, then starts again.
+
+The loop runs all the time. Each holding register is stable for at least two cycles of the
+receiving clock before it is sampled, so the multi-bit values need no synchronizer of their own.
+The received set becomes active at the next frame start.
+
+Clock gating
+------------
+
+Every register group with a load enable is behind an ``rc_clock_gate``, one per lane stage and
+per unit stage, with about 32 flops on each gate. Flops that must run every cycle
+(synchronizers, port registers, valid bits) may stay ungated. The SRAM clocks are gated inside
+``rc_sram``. At least 92% of flops must sit behind a gate, and we aim at 96% because idle power
+needs it (see Power).
+
+Scan
+----
+
+Flops are swapped for scan flops after synthesis and stitched by placement into four chains.
+Chains 0 to 2 are on ``clk`` and chain 3 on ``ring_clk``, so no chain mixes clocks, and no chain
+ends on the first stage of a synchronizer. ``scan_en`` drives the test enable of every ICG and
+holds every SRAM ``ce_in`` low, so shift never writes an array.
+
+Special cases
+=============
+
+* First frame. The history is cleared, so every row uses a ratio of 1.0. ``F`` starts at 0.
+* Size change. A new width or height clears the history, and every outstanding entry becomes
+  excluded. Their counts still update ``F`` but never make a cleared word valid again.
+* Partial last row. The row target scales with the visible quarter rows. A 2160-line frame has
+  270 eight-line units, 68 rows, and a last row with k = 2, so its target is
+  ``row_target / 2`` rounded down.
+* Clipped QPs. A base QP above 51 is taken as 51. At base QP 50, lanes +1 to +3 all clip to
+  QP 51 and form one candidate. At base QP 0 or 1 the negative lanes clip to QP 0.
+* Zero estimate. A row whose chosen estimate is 0 stores a ratio of 1.0, never a saturated one,
+  so the same row of the next frame is not scaled up if it is busy. An all-zero row has
+  ``E = w_7`` times its block count, so E is 0 only with ``w_7 = 0``. A count of 0 against a
+  nonzero estimate stores a ratio of 0, and the next frame's row is then corrected to 0.
+* Saturated ratio. A count of more than four times the estimate stores ``0xFFFF``. The divider
+  detects this (``4 * count >= E``) before it starts.
+* Fullness limits. ``F`` is clamped to 0 and to ``B16`` at every update, with the
+  ``buffer_size`` of the active configuration. A smaller ``buffer_size`` takes effect at the
+  next update, so ``F`` may exceed ``B16`` until then.
+* Late counts. A count may return many rows, or frames, after its decision. While it is
+  outstanding, ``C_sel`` stands in for the actual bits in ``F``, and the history word for its row
+  is not valid, so the next frame's row uses 1.0.
+* Lost count. Counts must come back in order, one per accepted decision. A missing count leaves
+  its entry at the head of the table, every later count is dropped, and the input stalls at a
+  row end once the table is full, until a core reset.
+
+Memories
+========
+
+All six SRAMs are ``fakeram_256x64``, 16.72 x 42.0 um, with their pins on one 42 um edge on
+M4. The access time is 218 ps from a typical-only view, so we derate it by 10% at SS. Setup and
+hold are 50 ps. Read data appears in the cycle after the read and is captured only then, because
+the macro drives X after a cycle without ``ce_in``. The platform's behavioural model ORs a write
+into the old word, so our own simulations use a corrected model with the same ports, named in
+the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Use
+     - Port load
+   * - ``u_buffer_a``, ``u_buffer_b`` (2 each)
+     - CTU buffers, 256 words of two beats
+     - Alternating rows, so neither macro runs at full port use
+   * - ``u_history`` (2)
+     - One 16-bit ratio per CTU row, banks alternate by frame
+     - One read per row, one write per booked count
+
+Timing figures that rest on the SRAM view are estimates, because the view is typical only.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The die is a 3:2 rectangle, wide east-west, at 54% starting utilization of cells plus macros.
+The first estimate was about 6,500 um2 of standard cells.
+
+* Macros: 6 x 16.72 x 42.0 = 4,213 um2.
+* Core area: (6,500 + 4,213) / 0.54 = 19,840 um2.
+* At 3:2: width = sqrt(1.5 x 19,840) = 172.5 um, height = 115.0 um.
+
+The core is recomputed from the cell area of the first synthesis with the same rule, and the
+figures below scale with it.
+
+Placement
+---------
+
+* West. Buffer A's SRAMs sit on the north edge and buffer B's on the south edge, each 42 um high.
+  A0 and B0 are flush with the west edge with pins east. A1 and B1 face them with pins west. Each
+  pair's channel is 20 um wide, which leaves 16 um of rows after the 2 um halo on each side,
+  above the 14 um that a tap row needs. A pair spans 16.72 + 20 + 16.72 = 53.4 um.
+* Middle band. Between the pairs, 115 - 2 x 42 = 31 um high, sit the west pin registers,
+  ``rc_ingest`` and ``rc_scan_reader``.
+* Spine. ``rc_broadcast`` runs north-south just east of the buffers.
+* Lanes. ``LANES`` horizontal stripes fill the middle of the die, quantizers at their west ends
+  and estimators at their east ends.
+* East. ``rc_controller`` sits in the middle band. The history SRAMs are flush with the
+  northeast and southeast corners with pins facing west, and the east pins are in the middle
+  band.
+* North and south. The ring node sits near the ring pins on the north edge. The scan ports are on
+  the south edge.
+
+Every macro is flush with the edges it touches, so no row segment narrower than 14 um remains
+beside a macro.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Room
+   * - West, middle band
+     - Coefficients, frame command
+     - 43 + 50 = 93
+     - 31 um, one pin every 0.33 um on M4
+   * - East, middle band
+     - Bit counts, decisions
+     - 34 + 42 = 76
+     - 31 um, one pin every 0.41 um
+   * - North
+     - ``clk``, ``rst_n``, ring
+     - 2 + 20 = 22
+     - ``clk`` within 5 um of the northwest corner
+   * - South
+     - Scan
+     - 9
+     -
+
+Clock tree
+==========
+
+The clock pin is within 5 um of the northwest corner, where the encoder's spine taps it. The root
+buffer is at the north end of buffer A's channel. The tool builds the tree from the pin through
+the gates, with clock wires estimated on M5 and BUFx12 buffers. ICGs are placed beside their
+flops with at most about 40 flops on each, and the SRAM clock pins join the register tree behind
+their own gates. Clock buffers and ICGs may be SLVT to shorten the insertion delay.
+
+The farthest flops are in the controller and history near the east edge, about 145 um east and
+up to 110 um south of the root buffer. The budget at SS is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12
+
+   * - Segment
+     - Basis
+     - ps
+   * - Pin to root buffer
+     - About 25 um on M5 and the root BUFx12, in buffer A's channel
+     - 45
+   * - Trunk
+     - Root to the farthest ICG, about 250 um, five BUFx12 stages
+     - 165
+   * - ICG
+     - 40 flops and their wire, about 30 fF. ICGx4 at SS takes 37 ps at 11.5 fF and 81 ps at
+       46 fF
+     - 70
+   * - Leaf
+     - ICG output to the flop clock pins
+     - 25
+   * - OCV
+     - 5% of the 305 ps above
+     - 15
+   * - Reserve
+     -
+     - 30
+   * - Total
+     - The specification's insertion limit
+     - 350
+
+Skew must stay within 80 ps at every flop and SRAM clock pin. The ICG load bound matters most
+here, since an ICG at 11.5 fF and one at 46 fF differ by 45 ps before any wire mismatch. Our own
+script measures insertion and skew after clock tree synthesis and on the routed database, at SS
+and FF.
+
+Power
+=====
+
+Grid and IR drop
+----------------
+
+There is one VDD and one VSS. Signals route on M1 to M7. Power straps on M8 and M9 connect to the
+M1 and M2 rails through via ladders, and a macro grid covers each SRAM's M4 pins. Static IR drop
+must stay within 3% per rail, 18.9 mV at 0.63 V, with 2.5 mW drawn by every SRAM at once (15 mW
+for the six).
+
+Power targets and Vt
+--------------------
+
+All power figures are taken at SS, 0.63 V, 100 C, where an SLVT cell leaks about six times as much
+as an LVT one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Idle power (configured, no beats)
+     - At most 15% of full load (two coefficients every cycle)
+   * - 4K30 input rate on frames a few CTUs wide
+     - At most 35% of full load
+   * - Flops behind clock gates
+     - At least 92%, aim 96%
+   * - SLVT cells
+     - At most 32% of cells, LVT unrestricted
+
+Logic is mapped to LVT and RVT, with SLVT only where a path needs it, and leakage is recovered from
+slack after timing closes. At the SLVT limit, 50,000 cells leak about 1.3 mW at SS 100 C. With 8%
+of flops ungated, and the upper tree running, idle comes to about 2.1 mW against 12 to 15 mW at
+full load, which is 14 to 18%. This is why we aim at 96% gated flops and keep SLVT to the paths
+that need it. At TT the same design would appear to pass.
+
+Verification
+============
+
+The Python reference model must be bit-exact with the RTL at the decision output and at every
+lane's row sum. It writes the test inputs to ``tests/cases/``. The self-checking top-level
+testbench is written from this specification, independently of the RTL, and runs the cases below. It
+returns counts as the model does. The count of decision n is offered after decision n + L has
+been accepted, with the lag L fixed per case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``workload``
+     - A beat every cycle on frames 16 CTUs wide, realistic block mix, ``m_dec_ready`` high.
+       Reports coefficients a cycle and gives the activity for power.
+   * - ``idle``
+     - Configured and waiting, no beats. Activity for idle power.
+   * - ``rate4k30``
+     - 4K30 input rate (about 0.176 beats a cycle) on frames 4 CTUs wide.
+   * - ``backpressure``
+     - Random gaps on every link, ``m_dec_ready`` low for several row times, late commands.
+   * - ``frames``
+     - Gapless frames that change base QP (0, 1, 49, 50, 51), width, height and weights, the next
+       command offered in the last row, a ring write near the frame start, size changes with late
+       counts.
+   * - ``history``
+     - First frame, 34 to 68 and 68 to 34 rows, one-row frames with late counts, a zero row
+       followed by a busy one, counts 20 rows late.
+   * - ``drain``
+     - A 32x32 CTU followed by last CTUs of 4x4, 8x8 and 16x16 blocks, and alternating 32x32 and
+       all-4x4 CTUs, at full load.
+   * - ``core_reset``
+     - ``rst_n`` alone mid-CTU with ``s_coef_tvalid`` held, two decisions outstanding, counts
+       after the reset and in its first cycle, old-frame beats still offered.
+   * - ``ring``
+     - Ring writes and reads, ``ring_rst_n`` alone mid-traffic, status readback.
+   * - ``reset_sweep``
+     - Both resets at their minimum lengths, alone and together, from a random state and across
+       every core cycle of a configuration transfer.
+   * - ``counts``
+     - Unmatched and stale counts, counts in the same cycle as a decision, a count in the first
+       cycle after reset.
+
+Every run prints the worst decision latency. Our own scripts cover what the ``signoff`` command
+does not measure: clock insertion and skew, the gated-flop and SLVT shares, idle and 4K30 power
+against full load, scan shift through every chain, a four-state reset simulation and the
+floorplan rules.
