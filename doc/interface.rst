@@ -234,10 +234,11 @@ behind the pin register takes the one beat that may arrive after the block has d
   more beat are accepted, then ``s_coef_tready`` falls. The marked beat cannot be refused at the
   port, because ``s_coef_tready`` is a register and must be high to discard the beats before it,
   so it is held inside the block.
-* During a row-end drain. It starts after the last beat of any Cb block of a row's last CTU and
-  lasts until the reader has at most 128 cycles of work left, the lanes' hold registers are free
-  and the outstanding table has room. Without backpressure on the output links it lasts at most
-  384 cycles a row.
+* During a row-end drain. It can start after the last beat of any Cb block of a row's last CTU
+  and lasts until at most 134 transferred beats are still unread by the scan reader, the lanes'
+  hold registers are free and the outstanding table has room. When these already hold at that
+  beat, ``s_coef_tready`` stays high. Without backpressure on the output links the input stalls
+  at most once and for at most 384 cycles a row.
 * While the 65-entry descriptor queue is full at the last beat of a block, or while the next CTU
   buffer is still being read.
 

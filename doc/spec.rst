@@ -340,9 +340,10 @@ register, so it never depends on an input in the same cycle.
   frame's last decision has left. Every per-frame value (command fields, ring configuration, history bank and
   lane QPs) changes at that single point, so every unit sees one set per frame.
 * Row-end drain. At the last beat of each Cb block of a row's last CTU, ``s_coef_tready`` is held
-  low until the reader has at most 128 cycles of work left, the lanes' hold registers are free,
-  and the outstanding table, counting the decision in progress, has an entry free for this
-  row.
+  low until at most 134 beats are unread, the lanes' hold registers are free, and the
+  outstanding table, counting the decision in progress, has an entry free for this row. A beat
+  is unread from its transfer until its pair leaves the scan reader. When all three conditions
+  already hold at that beat, the input does not stall.
 * Buffers. The input also stalls when the descriptor queue is full or when the next CTU buffer
   has not yet been read out.
 
@@ -379,19 +380,19 @@ Decision latency
 ----------------
 
 The decision must leave at most 170 cycles after the row's last beat is accepted, with
-``m_dec_ready`` high. The drain releases the input only when the reader has at most 128 cycles of
-work left. The final Cr block (at most 16x16, 128 beats) then arrives while that work is done, so
-only the Cr block itself remains to be read when the row's last beat is accepted.
+``m_dec_ready`` high. When that beat is accepted at most 134 beats are unread (see Drain bound),
+and the reader sends one pair a cycle. If the reader is idle instead, it starts on the final Cr
+block (at most 16x16, 128 beats) 6 cycles after that block's last write, which again gives 134.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Budget, cycles
-   * - Last word written, first group of the final block read (front)
-     - 6
-   * - Final block read at two coefficients a cycle, 16x16 (front)
-     - 128
+   * - Unread beats at the row's last beat, read at one pair a cycle (front)
+     - 134
+   * - Pair register (front)
+     - 1
    * - Spine register
      - 1
    * - Lane: input register, quantizer, statistics, estimator, row sum
@@ -399,9 +400,9 @@ only the Cr block itself remains to be read when the row's last beat is accepted
    * - Controller: ratio, correction, scores, choice, output register
      - 12
    * - Total
-     - 160
+     - 161
    * - Margin to the specification's 170
-     - 10
+     - 9
 
 The testbench reports the worst latency among rows whose decision saw ``m_dec_ready`` high from
 the row's last beat to the handshake.
@@ -409,11 +410,22 @@ the row's last beat to the handshake.
 Drain bound
 -----------
 
-The backlog at the end of any block is at most 512 cycles, and every stall cycle reduces it by
-one. The first drain of a row's last CTU therefore stalls at most 512 - 128 = 384 cycles. After
-it the backlog stays at 128 or below for the rest of the CTU. A CTU with more than one Cb block
-has luma blocks of at most 16x16 (128 cycles), and a CTU with a 32x32 luma block has only one Cb
-block. The stall is thus at most 384 cycles a row when the output links are not backpressured.
+At one beat a cycle the number of unread beats holds still while the reader sends a pair every
+cycle, and each stall cycle lowers it by one. It grows only while the reader waits, and the reader
+waits only when no finished block is left, so at most the 512 beats of one 32x32 block are then
+unread. The reader needs 6 cycles from a block's last write to its first pair, and 6 more beats
+arrive in that time. The count is therefore never above 512 + 6 = 518.
+
+The drain compares the count as it will stand after the current cycle with 134, so it stalls
+exactly the excess. The first drain of a row's last CTU stalls at most 518 - 134 = 384 cycles. A
+CTU with more than one Cb block has luma blocks of at most 16x16 (128 beats), and a CTU with a
+32x32 luma block has only one Cb block. Once the count is at most 134, the reader can therefore
+only wait for a block of at most 128 beats, which brings the count back to at most 128 + 6 = 134,
+and every later Cb block of the CTU passes without a stall. The stall is thus at most 384 cycles
+a row when the output links are not backpressured.
+
+The limit is the final block's 128 beats plus its 6 cycles to the first pair, so the drain never
+makes a row's last pair later than an idle reader would.
 
 Throughput
 ----------

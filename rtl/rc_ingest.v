@@ -428,16 +428,21 @@ module rc_ingest (
   end
 
   // ROW-END DRAIN
-  // At the last beat of a Cb block in the row's last CTU, tready drops until
-  // the reader has at most 128 cycles left and the controller has room. The
-  // block that ends on this beat is not in the queue yet, so it is added here.
+  // Unread beats are those taken at the pin whose pair has not left the
+  // reader, so an idle reader's cycles from last write to first pair show up
+  // in them. A pair leaves in the cycle of the compare, and with tready low no
+  // beat enters, so the limit is one higher then. The stall is thus exactly
+  // the excess over the limit, and a Cb block that ends within it costs none.
+  localparam [11:0] DRAIN_LIMIT = 12'd134;
+
   reg drain;
 
   wire [11:0] backlog = {1'b0, queued_work, 3'd0} + {1'b0, reader_work};
-  wire [11:0] backlog_with_block = backlog + {2'd0, block_pairs, 3'd0};
-  wire        release_now = room & (backlog <= 12'd128);
-  wire        release_with_block = room & (backlog_with_block <= 12'd128);
-  wire        drain_next = (drain & ~release_now) | (drain_point & ~release_with_block);
+  wire [11:0] held = {10'd0, beat_valid} + {10'd0, skid_valid};
+  wire [11:0] unread = backlog + {3'd0, beat_count} + held;
+  wire [11:0] unread_limit = ready_reg ? DRAIN_LIMIT : DRAIN_LIMIT + 12'd1;
+  wire        drain_end = room & (unread <= unread_limit);
+  wire        drain_next = (drain | drain_point) & ~drain_end;
 
   always @(posedge clk) begin
     if (rst) begin

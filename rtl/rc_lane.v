@@ -105,6 +105,7 @@ module rc_lane #(
   reg [2:0]  pair_index_reg;    // idx0[3:1]
   reg [3:0]  shift_reg;
   reg [4:0]  flags_reg;         // row_last, block_last, block_first, group_last, group_first
+  reg [26:0] rounding_reg;      // deadzone << (qbits - 9)
 
   always @(posedge clk) begin
     if (rst)
@@ -124,10 +125,13 @@ module rc_lane #(
     pair_index_reg <= pair[44:42];
     shift_reg <= in_shift;
     flags_reg <= pair[51:47];
+    rounding_reg <= {11'd0, deadzone, 7'd0} << in_shift;
   end
 
   // QUANTIZERS
-  wire [26:0] rounding = {11'd0, deadzone, 7'd0} << shift_reg;
+  // The deadzone comes from the configuration registers across the die, so
+  // its shift is registered here and only the local copy reaches the adders.
+  wire [26:0] rounding = rounding_reg;
   wire [13:0] level0;
   wire [13:0] level1;
   reg         product_valid;

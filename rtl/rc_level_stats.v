@@ -53,12 +53,10 @@ module rc_level_stats (
     end
   endfunction
 
-  // An escape code (quotient of 4 or more) is 3 + 2 * bitlen(q - 3) + kr bits
-  // long. With tail = (level - 3) - (3 << kr), bitlen(q - 3) equals
-  // bitlen(tail) - kr, so the length is 3 - kr + 2 * bitlen(tail). The rice
-  // stage sends 3 - kr (modulo 32) or the whole short length as the base, and
-  // the length stage only adds 2 * bitlen(tail), so no shifter sits in front
-  // of the priority encoder.
+  // An escape code (quotient q of 4 or more) costs 3 + 2 * bitlen(q - 3) + kr
+  // bits. With tail = level - 3 - (3 << kr), bitlen(q - 3) is bitlen(tail) - kr,
+  // so the rice stage registers the base 3 - kr (modulo 32) and the tail, and
+  // the length stage needs no shifter in front of its priority encoder.
   function [4:0] length_base;
     input [13:0] level;
     input [2:0]  rice;
