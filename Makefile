@@ -1,0 +1,144 @@
+# FLOW SETTINGS
+BUILD ?= build
+THREADS ?= 6
+RTL_DIR ?= rtl
+.DEFAULT_GOAL := place
+
+FLOW_DIR = $(abspath $(BUILD))/flow
+RESULTS = $(FLOW_DIR)/results
+LOGS = $(FLOW_DIR)/logs
+REPORTS = $(FLOW_DIR)/reports
+OBJECTS = $(FLOW_DIR)/objects
+STAMPS = $(FLOW_DIR)/stamps
+
+# ICG cells are kept for the instantiated clock gates. DFFHQx4 is barred so that every flop maps to DFFHQN,
+# which has an SDFH scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_*
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_DIR) \
+	RESULTS_DIR=$(RESULTS) \
+	LOG_DIR=$(LOGS) \
+	REPORTS_DIR=$(REPORTS) \
+	OBJECTS_DIR=$(OBJECTS) \
+	NUM_CORES=$(THREADS) \
+	RTL_DIR=$(RTL_DIR) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+OPENROAD = source $(OBJECTS)/vars.sh && \
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) THREADS=$(THREADS) \
+	openroad -no_init -no_splash -threads $(THREADS) -exit
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+
+.PHONY: synth floorplan pdn global_place place check_floorplan early flow_ci image clean_flow
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksums of its inputs or settings change, so a stage reruns on new
+# content and never on a new date alone.
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(DONT_USE_CELLS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# The flow's settings as ORFS resolves them, read by every own stage
+$(OBJECTS)/vars.sh: flow/config.mk flow/settings.mk
+	$(ORFS) vars
+
+# SYNTHESIS
+$(STAMPS)/synth.md5: $(RTL_FILES) flow/config.mk constraints/func.sdc
+
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.md5
+	$(ORFS) clean_synth
+	$(ORFS) $(RESULTS)/1_2_yosys.v
+
+# FLOORPLAN
+$(STAMPS)/floorplan.md5: $(RESULTS)/1_2_yosys.v flow/libraries.tcl flow/floorplan.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+# POWER GRID
+$(STAMPS)/pdn.md5: $(RESULTS)/2_floorplan.odb flow/pdn.tcl $(OBJECTS)/vars.sh
+
+pdn: $(RESULTS)/2_pdn.odb
+
+$(RESULTS)/2_pdn.odb: $(STAMPS)/pdn.md5
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
+
+# PLACEMENT
+$(STAMPS)/global_place.md5: $(RESULTS)/2_pdn.odb flow/libraries.tcl flow/global_place.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+
+global_place: $(RESULTS)/3_1_global_place.odb
+
+$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.md5
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
+
+$(STAMPS)/place.md5: $(RESULTS)/3_1_global_place.odb flow/libraries.tcl flow/place.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.md5
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# CHECKS
+CHECK_DB ?= $(RESULTS)/3_place.odb
+
+check_floorplan: $(CHECK_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && openroad -no_init -no_splash -exit -db $(CHECK_DB) scripts/check_floorplan.tcl
+
+EARLY_OUT ?= $(FLOW_DIR)/early
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/maracaibo_rc.toml --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
+
+# The CI share of the flow stops at global placement.
+flow_ci: $(RESULTS)/3_1_global_place.odb $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && openroad -no_init -no_splash -exit -db $< scripts/check_floorplan.tcl
+	signoff run signoff/maracaibo_rc.toml --early $< --out $(EARLY_OUT)
+
+# LAYOUT PICTURE
+IMAGE ?= $(FLOW_DIR)/placed.png
+
+image: $(RESULTS)/3_place.odb $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && echo "write_def $(OBJECTS)/3_place.def" | \
+		openroad -no_init -no_splash -exit -db $< /dev/stdin
+	source $(OBJECTS)/vars.sh && \
+		LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" DEF_FILE=$(OBJECTS)/3_place.def IMAGE_FILE=$(IMAGE) \
+		klayout -zz -r flow/layout_image.py
+
+clean_flow:
+	rm -rf $(FLOW_DIR)
+
+# VERIFICATION
+SIGNOFF_CONFIG = signoff/maracaibo_rc.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR = $(abspath $(BUILD))/signoff
+
+.PHONY: cases model_test bench ci
+
+cases:
+	python3 model/make_cases.py
+
+model_test:
+	python3 -m pytest -q tests/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+# CI: the bench with its mutants, the model's own tests, and the flow through global placement
+ci: model_test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
+	$(MAKE) flow_ci

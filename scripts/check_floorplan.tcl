@@ -1,0 +1,389 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok message} {
+  global failures
+  if {$ok} {
+    puts "PASS $message"
+  } else {
+    puts "FAIL $message"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# TARGETS
+set target_utilization 54
+set target_aspect 1.5
+set target_channel 20.0
+set target_halo 2.0
+set minimum_row 14.0
+set clock_corner_distance 5.0
+set signal_top_layer M7
+set supply_layers {M8 M9}
+set flush 0.1
+
+# SETTINGS
+result [expr {$::env(CORE_UTILIZATION) == $target_utilization}] \
+  "starting utilization setting is $::env(CORE_UTILIZATION)%, target $target_utilization%"
+result [expr {abs(1.0 / $::env(CORE_ASPECT_RATIO) - $target_aspect) < 0.01}] \
+  "aspect ratio setting is $::env(CORE_ASPECT_RATIO) (height over width), target 2:3"
+result [expr {$::env(MACRO_CHANNEL) == $target_channel}] \
+  "macro channel setting is $::env(MACRO_CHANNEL) um, target $target_channel um"
+result [expr {$::env(MACRO_HALO) >= $target_halo}] \
+  "macro halo setting is $::env(MACRO_HALO) um, at least $target_halo um"
+result [expr {$::env(MAX_ROUTING_LAYER) eq $signal_top_layer}] \
+  "top signal layer setting is $::env(MAX_ROUTING_LAYER), target $signal_top_layer"
+
+# CORE SHAPE AND UTILIZATION
+set core [$block getCoreArea]
+set west [um [$core xMin]]
+set east [um [$core xMax]]
+set south [um [$core yMin]]
+set north [um [$core yMax]]
+set core_area [expr {($east - $west) * ($north - $south)}]
+set aspect [expr {($east - $west) / ($north - $south)}]
+result [expr {abs($aspect - $target_aspect) < 0.01 * $target_aspect}] \
+  [format "core is %.2f x %.2f um, %.3f:1 wide east-west" [expr {$east - $west}] [expr {$north - $south}] $aspect]
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set flops {}
+set taps {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    lappend taps $inst
+  }
+  if {[regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]} {
+    lappend flops $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+result [expr {$utilization >= $target_utilization - 1 && $utilization <= 70.0}] \
+  [format "placed utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2), between %d%% and 70%%" \
+    $utilization $cell_area $macro_area [expr {$target_utilization - 1}]]
+
+# MACROS
+# Each SRAM is found by its place in the hierarchy. Its pin side is taken from where its signal pins lie.
+proc macro_box {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc pin_side {inst} {
+  lassign [macro_box $inst] x0 y0 x1 y1
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set sum [expr {$sum + [um [[$iterm getBBox] xCenter]]}]
+    incr count
+  }
+  return [expr {$sum / $count < ($x0 + $x1) / 2 ? "west" : "east"}]
+}
+
+set rams {}
+foreach inst $macros {
+  dict set rams [$inst getName] $inst
+}
+proc ram {pattern index} {
+  global rams
+  return [dict get $rams [lindex [lsort [dict keys $rams $pattern]] $index]]
+}
+
+result [expr {[llength $macros] == 6}] "[llength $macros] SRAMs in the layout, target 6"
+set expected {
+  {*u_buffer_a*u_ram 0 north west  MY east}
+  {*u_buffer_a*u_ram 1 north channel R0 west}
+  {*u_buffer_b*u_ram 0 south west  MY east}
+  {*u_buffer_b*u_ram 1 south channel R0 west}
+  {*u_history*u_ram  0 north east  R0 west}
+  {*u_history*u_ram  1 south east  R0 west}
+}
+foreach entry $expected {
+  lassign $entry pattern index edge column orientation side
+  if {[catch {ram $pattern $index} inst]} {
+    result 0 "no SRAM $index matches $pattern"
+    continue
+  }
+  set name [$inst getName]
+  lassign [macro_box $inst] x0 y0 x1 y1
+  if {$edge eq "north"} {
+    set on_edge [expr {abs($y1 - $north) < $flush}]
+  } else {
+    set on_edge [expr {abs($y0 - $south) < $flush}]
+  }
+  switch $column {
+    west {set in_column [expr {abs($x0 - $west) < $flush}]}
+    east {set in_column [expr {abs($x1 - $east) < $flush}]}
+    channel {
+      set partner [ram $pattern 0]
+      lassign [macro_box $partner] px0 py0 px1 py1
+      set in_column [expr {abs($x0 - $px1 - $target_channel) < $flush}]
+    }
+  }
+  result $on_edge "$name is flush with the $edge edge"
+  result $in_column "$name sits in the $column column"
+  result [expr {[$inst getOrient] eq $orientation}] "$name is [$inst getOrient], target $orientation"
+  result [expr {[pin_side $inst] eq $side}] "$name has its pins on the [pin_side $inst] side, target $side"
+  result [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] "$name is fixed ([$inst getPlacementStatus])"
+}
+
+# KEEP-OUTS AND HALOS
+# No row and no standard cell may come within the halo of a macro.
+set intrusions 0
+foreach inst $macros {
+  lassign [macro_box $inst] x0 y0 x1 y1
+  set keepout [list [expr {$x0 - $target_halo}] [expr {$y0 - $target_halo}] \
+    [expr {$x1 + $target_halo}] [expr {$y1 + $target_halo}]]
+  lassign $keepout kx0 ky0 kx1 ky1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] < $kx1 - 0.001 && [um [$box xMax]] > $kx0 + 0.001 &&
+        [um [$box yMin]] < $ky1 - 0.001 && [um [$box yMax]] > $ky0 + 0.001} {
+      incr intrusions
+    }
+  }
+}
+result [expr {$intrusions == 0}] "$intrusions rows enter a macro halo of $target_halo um"
+
+set intrusions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cx0 [um [$box xMin]]
+  set cy0 [um [$box yMin]]
+  set cx1 [um [$box xMax]]
+  set cy1 [um [$box yMax]]
+  foreach macro $macros {
+    lassign [macro_box $macro] x0 y0 x1 y1
+    if {$cx0 < $x1 + $target_halo - 0.001 && $cx1 > $x0 - $target_halo + 0.001 &&
+        $cy0 < $y1 + $target_halo - 0.001 && $cy1 > $y0 - $target_halo + 0.001} {
+      lappend intrusions [$inst getName]
+    }
+  }
+}
+result [expr {[llength $intrusions] == 0}] \
+  "[llength $intrusions] cells lie within a macro halo [lrange $intrusions 0 4]"
+
+# TAP ROWS
+set short_rows 0
+set untapped_rows 0
+set taps_by_row {}
+foreach tap $taps {
+  set box [$tap getBBox]
+  dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box dx]] < $minimum_row} {
+    incr short_rows
+  }
+  set tapped 0
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach span [dict get $taps_by_row [$box yMin]] {
+      lassign $span x0 x1
+      if {$x0 >= [$box xMin] && $x1 <= [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    incr untapped_rows
+  }
+}
+result [expr {$short_rows == 0}] "$short_rows row segments are narrower than $minimum_row um"
+result [expr {$untapped_rows == 0}] "$untapped_rows of [llength [$block getRows]] row segments hold no tap cell"
+
+# PINS
+# West and east pins lie in the middle band between the north and south SRAMs.
+set band_low $south
+set band_high $north
+foreach inst $macros {
+  lassign [macro_box $inst] x0 y0 x1 y1
+  if {$y0 - $south < $north - $y1} {
+    set band_low [expr {max($band_low, $y1)}]
+  } else {
+    set band_high [expr {min($band_high, $y0)}]
+  }
+}
+set die [$block getDieArea]
+set die_west [um [$die xMin]]
+set die_east [um [$die xMax]]
+set die_south [um [$die yMin]]
+set die_north [um [$die yMax]]
+
+proc pin_place {bterm} {
+  global die_west die_east die_south die_north
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set layer [[$box getTechLayer] getName]
+      set distances [list \
+        west [expr {$x - $die_west}] east [expr {$die_east - $x}] \
+        south [expr {$y - $die_south}] north [expr {$die_north - $y}]]
+      set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+      return [list $edge $x $y $layer]
+    }
+  }
+  return {none 0 0 none}
+}
+
+set pin_rules {
+  {s_coef_* west band}
+  {s_cmd_*  west band}
+  {s_bits_* east band}
+  {m_dec_*  east band}
+  {ring_*   north any}
+  {scan_*   south any}
+  {rst_n    north any}
+  {clk      north corner}
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set rule {}
+  foreach entry $pin_rules {
+    if {[string match [lindex $entry 0] $name]} {
+      set rule $entry
+      break
+    }
+  }
+  if {$rule eq ""} {
+    lappend misplaced "$name (no rule)"
+    continue
+  }
+  lassign $rule pattern edge where
+  lassign [pin_place $bterm] pin_edge x y layer
+  set ok [expr {$pin_edge eq $edge}]
+  if {$where eq "band" && ($y < $band_low || $y > $band_high)} {
+    set ok 0
+  }
+  if {$where eq "corner" && hypot($x - $die_west, $die_north - $y) > $clock_corner_distance} {
+    set ok 0
+  }
+  if {!$ok} {
+    lappend misplaced [format "%s (%s at %.2f %.2f)" $name $pin_edge $x $y]
+  }
+}
+result [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] pins off their edge or band [lrange $misplaced 0 9]"
+
+# ROUTING LAYERS
+# Signal pins and the router's layer range stay at or below the top signal layer, and the supply mesh reaches
+# M8 and M9.
+set top_routing [[[$block getTech] findLayer $signal_top_layer] getRoutingLevel]
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [pin_place $bterm] edge x y layer
+  if {[[[$block getTech] findLayer $layer] getRoutingLevel] > $top_routing} {
+    incr high_pins
+  }
+}
+result [expr {$high_pins == 0}] "$high_pins signal pins above $signal_top_layer"
+set routing_top [$block getMaxRoutingLayer]
+result [expr {$routing_top > 0 && $routing_top <= $top_routing}] \
+  "signal routing layers end at level $routing_top, at most $top_routing ($signal_top_layer)"
+
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  set layers {}
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach layer $supply_layers {
+    result [dict exists $layers $layer] "$supply has straps on $layer"
+  }
+}
+
+# SCAN
+# Every flop is a scan flop with its scan enable driven, except the asynchronous flops of the reset synchronizers,
+# which have no scan twin and must take their reset straight from a reset pin.
+proc source_net {net} {
+  global sources
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set name [$net getName]
+  if {![dict exists $sources $name]} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      dict set sources $name [source_net [[[$driver getInst] findITerm A] getNet]]
+    } else {
+      dict set sources $name $net
+    }
+  }
+  return [dict get $sources $name]
+}
+
+set sources {}
+set plain {}
+set floating {}
+set asynchronous 0
+foreach flop $flops {
+  set master [[$flop getMaster] getName]
+  if {[string match SDFH* $master]} {
+    foreach pin {SE SI} {
+      if {[[$flop findITerm $pin] getNet] eq "NULL"} {
+        lappend floating "[$flop getName]/$pin"
+      }
+    }
+    set enable [source_net [[$flop findITerm SE] getNet]]
+    if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+      lappend floating "[$flop getName]/SE"
+    }
+    continue
+  }
+  if {[string match DFFASRHQN* $master]} {
+    set reset [source_net [[$flop findITerm RESETN] getNet]]
+    if {$reset ne "NULL" && [$reset getName] in {rst_n ring_rst_n}} {
+      incr asynchronous
+      continue
+    }
+  }
+  lappend plain "[$flop getName] ($master)"
+}
+result [expr {[llength $plain] == 0}] \
+  "[llength $plain] of [llength $flops] flops are not scan-ready [lrange $plain 0 4]"
+result [expr {[llength $floating] == 0}] \
+  "[llength $floating] scan pins are open or off scan_en [lrange $floating 0 4]"
+puts "NOTE $asynchronous reset synchronizer flops stay outside scan"
+
+if {$failures} {
+  puts "Floorplan check: $failures failures"
+  exit 1
+}
+puts "Floorplan check: all passed"
