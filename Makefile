@@ -142,3 +142,36 @@ bench:
 ci: model_test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
 	$(MAKE) flow_ci
+
+# SCAN
+$(STAMPS)/scan.md5: $(RESULTS)/3_place.odb flow/libraries.tcl flow/scan_stitch.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+
+.PHONY: scan scan_sim reset_xcheck clock_report cell_shares
+
+scan: $(RESULTS)/3_scan.odb
+
+$(RESULTS)/3_scan.odb: $(STAMPS)/scan.md5
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_scan.log
+
+$(RESULTS)/3_scan.v $(RESULTS)/3_scan_chains.txt: $(RESULTS)/3_scan.odb
+
+# OWN CHECKS
+# Each is phony, so that a failing check keeps its report.
+scan_sim: $(RESULTS)/3_scan.v $(RESULTS)/3_scan_chains.txt $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/3_scan.v \
+	  --chains $(RESULTS)/3_scan_chains.txt --work $(FLOW_DIR)/scan_sim
+
+reset_xcheck: $(RESULTS)/1_2_yosys.v $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v \
+	  --work $(FLOW_DIR)/reset_xcheck
+
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef
+
+clock_report: $(CLOCK_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && $(CLOCK_SPEF) CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(REPORTS)/clock.rpt \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+cell_shares: $(CLOCK_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && SHARES_DB=$(CLOCK_DB) SHARES_REPORT=$(REPORTS)/cell_shares.rpt \
+	  openroad -no_init -no_splash -exit scripts/cell_shares.tcl
