@@ -43,8 +43,8 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 # content and never on a new date alone.
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo '$(DONT_USE_CELLS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { md5sum $(filter-out FORCE,$^); echo '$(DONT_USE_CELLS)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 

@@ -312,7 +312,7 @@ Decision
      - Issued QP, ``bqp + offset``, always 0 to 51.
    * - 29:26
      - ``offset``
-     - Signed: chosen lane's clipped QP minus the clipped base QP, -2 to +3 with six lanes.
+     - Signed: chosen lane's clipped QP minus the clipped base QP, -1 to +2 with four lanes.
    * - 37:30
      - ``row``
      - Row index in the frame, 0 to rows - 1.

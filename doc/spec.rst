@@ -84,9 +84,11 @@ Units
        synchronizer and the reset synchronizer.
      - Every macro, gate and synchronizer sits behind one of these.
 
-``LANES`` is 6. Lane ``i`` works at offset ``i - floor((LANES - 1) / 2)``, so the six lanes cover
--2 to +3. ``LANES`` may move between 4 and 8 after trial synthesis to bring the placed count
-nearest 50,000 cells, and everything below is written for any value in that range. Hold buffers
+``LANES`` is 4. Lane ``i`` works at offset ``i - floor((LANES - 1) / 2)``, so the four lanes cover
+-1 to +2. ``LANES`` may lie between 4 and 8, and everything below is written for any value in that
+range. It was set after the first synthesis to bring the placed count nearest 50,000 cells: each
+lane costs about 6,500 cells and the rest of the block about 28,000, so six lanes gave 67,000 cells
+and four give about 54,000 (run record r01). Hold buffers
 at the SRAM inputs and scan add about a tenth to the synthesized count, so the choice is made on
 the placed count.
 
@@ -554,8 +556,8 @@ Special cases
 * Partial last row. The row target scales with the visible quarter rows. A 2160-line frame has
   270 eight-line units, 68 rows, and a last row with k = 2, so its target is
   ``row_target / 2`` rounded down.
-* Clipped QPs. A base QP above 51 is taken as 51. At base QP 50, lanes +1 to +3 all clip to
-  QP 51 and form one candidate. At base QP 0 or 1 the negative lanes clip to QP 0.
+* Clipped QPs. A base QP above 51 is taken as 51. At base QP 50, lanes +1 and +2 both clip to
+  QP 51 and form one candidate (with six lanes, +1 to +3). At base QP 0 or 1 the negative lanes clip to QP 0.
 * Zero estimate. A row whose chosen estimate is 0 stores a ratio of 1.0, never a saturated one,
   so the same row of the next frame is not scaled up if it is busy. An all-zero row has
   ``E = w_7`` times its block count, so E is 0 only with ``w_7 = 0``. A count of 0 against a

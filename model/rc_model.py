@@ -2,7 +2,7 @@ import math
 import random
 from collections import deque
 
-LANES = 6
+LANES = 4
 MAX_OUTSTANDING = 32
 HISTORY_ROWS = 256
 QP_MAX = 51

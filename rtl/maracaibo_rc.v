@@ -29,7 +29,7 @@ module maracaibo_rc (
   output [3:0]  scan_out
 );
 
-  localparam integer LANES = 6;
+  localparam integer LANES = 4;
 
   assign scan_out = 4'd0;
 

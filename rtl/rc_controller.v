@@ -53,15 +53,54 @@ module rc_controller #(
   localparam integer SLOTS = 2 * PAIRS;
   localparam integer DEPTH = 32;
 
-  // Steps of a row, counted from the cycle after the take
-  localparam [3:0] STEP_RATIO = 4'd2;
-  localparam [3:0] STEP_ISSUE = 4'd3;
-  localparam [3:0] STEP_SUM = 4'd4;
-  localparam [3:0] STEP_KEY = 4'd5;
-  localparam [3:0] STEP_PICK = 4'd6;
-  localparam [3:0] PAIR_STEPS = PAIRS[3:0];
-  localparam [3:0] STEP_DECIDE = STEP_PICK + PAIR_STEPS;
-  localparam [3:0] STEP_BOOK = STEP_DECIDE + 4'd1;
+  // Row schedule in cycles after the take. Lane pair p is picked from the
+  // lanes in cycle PRE + p and reaches the choice in cycle PICK + p.
+  localparam integer PRE = 1;
+  localparam integer ISSUE = 2;
+  localparam integer TREE = 3;
+  localparam integer ADD = 4;
+  localparam integer SCORE = 5;
+  localparam integer PICK = 6;
+  localparam integer DECIDE = PICK + PAIRS;
+  localparam integer BOOK = DECIDE + 1;
+
+  // CARRY-SAVE ADDER
+  function [47:0] csa_sum;
+    input [47:0] a;
+    input [47:0] b;
+    input [47:0] c;
+    begin
+      csa_sum = a ^ b ^ c;
+    end
+  endfunction
+
+  function [47:0] csa_carry;
+    input [47:0] a;
+    input [47:0] b;
+    input [47:0] c;
+    begin
+      csa_carry = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+  endfunction
+
+  // One radix-4 row: E, 2E or 3E as digit k selects, or 0. The low half of
+  // the row takes its selects from the first copy, the high half from the
+  // second.
+  function [33:0] digit_row;
+    input [31:0] estimate;
+    input [33:0] triple;
+    input [47:0] copies;
+    input integer k;
+    reg   [33:0] one;
+    reg   [33:0] two;
+    reg   [33:0] three;
+    begin
+      one = {{17{copies[24 + k]}}, {17{copies[k]}}};
+      two = {{17{copies[32 + k]}}, {17{copies[8 + k]}}};
+      three = {{17{copies[40 + k]}}, {17{copies[16 + k]}}};
+      digit_row = ({2'b00, estimate} & one) | ({1'b0, estimate, 1'b0} & two) | (triple & three);
+    end
+  endfunction
 
   // FRAME SWITCH
   // The frame command unit presents the new parity and hist_clear in the
@@ -83,49 +122,56 @@ module rc_controller #(
   assign hist_clear_bank = parity;
 
   // ROW SEQUENCING
-  reg  [3:0]  step;
-  reg         lane_valid_q;
-  reg         take_q;
-  reg         dec_valid_q;
-  reg         dec_last_q;
-  reg         accept_q;
-  reg  [5:0]  table_count;
-  reg  [7:0]  row_index;
-  reg         frame_done_q;
-  reg         room_q;
+  // One phase bit per cycle of a row. The take itself is a register, worked
+  // out a cycle ahead from the next state of the row and of the table, so
+  // that the history read and the input gates start from a flop.
+  reg  [BOOK:1] phase;
+  reg           take;
+  reg           taken;
+  reg           lane_valid_q;
+  reg           dec_valid_q;
+  reg           dec_last_q;
+  reg           accept_q;
+  reg  [5:0]    table_count;
+  reg  [7:0]    row_index;
+  reg           last_row;
+  reg           frame_done_q;
+  reg           room_q;
 
-  wire table_full = (table_count == 6'd32);
-  wire row_busy = (step != 4'd0) | dec_valid_q | accept_q;
-  wire take = lane_valid_q & ~row_busy & ~table_full;
+  wire pop;
+  wire push = accept_q;
   wire dec_accept = dec_valid_q & m_dec_ready;
-  wire last_row = ({1'b0, row_index} + 9'd1 == frame_rows);
+  wire row_busy = (|phase) | dec_valid_q | accept_q;
+  wire busy_next = take | (|phase[BOOK-1:1]) | dec_valid_q;
+  wire full_next = ((table_count == 6'd32) & (push | ~pop)) | ((table_count == 6'd31) & push & ~pop);
+  wire last_row_next = ({1'b0, row_index} + 9'd1 == frame_rows);
   wire [6:0] reserved = {1'b0, table_count} + {6'd0, row_busy};
 
   always @(posedge clk) begin
     if (rst) begin
-      step <= 4'd0;
+      phase <= {BOOK{1'b0}};
+      take <= 1'b0;
+      taken <= 1'b0;
       lane_valid_q <= 1'b0;
-      take_q <= 1'b0;
       accept_q <= 1'b0;
       row_index <= 8'd0;
+      last_row <= 1'b0;
       frame_done_q <= 1'b1;
       room_q <= 1'b0;
     end else begin
+      phase <= {phase[BOOK-1:1], take};
+      take <= lane_sum_valid & ~busy_next & ~full_next;
+      taken <= take;
       lane_valid_q <= lane_sum_valid;
-      take_q <= take;
       accept_q <= dec_accept;
-
-      if (take)
-        step <= 4'd1;
-      else if (step == STEP_BOOK)
-        step <= 4'd0;
-      else if (step != 4'd0)
-        step <= step + 4'd1;
 
       if (frame_switch)
         row_index <= 8'd0;
       else if (take)
         row_index <= row_index + 8'd1;
+
+      // Lags the row index by a cycle. The next take is always further away.
+      last_row <= last_row_next;
 
       if (frame_start)
         frame_done_q <= 1'b0;
@@ -136,23 +182,39 @@ module rc_controller #(
     end
   end
 
-  // ROW INPUT
-  wire input_clk;
+  wire pre = |phase[PRE +: PAIRS];
+  wire issue = |phase[ISSUE +: PAIRS];
+  wire tree = |phase[TREE +: PAIRS];
+  wire add = |phase[ADD +: PAIRS];
+  wire score = |phase[SCORE +: PAIRS];
+  wire pick = |phase[PICK +: PAIRS];
+  wire decide = phase[DECIDE];
+  wire decision_book = phase[BOOK];
 
-  rc_clock_gate u_input_gate (
+  // ROW INPUT
+  wire level_gap_clk;
+  wire buffer_gap_clk;
+  wire snap_clk;
+
+  rc_clock_gate u_level_gap_gate (
     .clk       (clk),
     .enable    (take | rst),
     .scan_en   (scan_en),
-    .gated_clk (input_clk)
+    .gated_clk (level_gap_clk)
   );
 
-  wire target_clk;
-
-  rc_clock_gate u_target_gate (
+  rc_clock_gate u_buffer_gap_gate (
     .clk       (clk),
     .enable    (take | rst),
     .scan_en   (scan_en),
-    .gated_clk (target_clk)
+    .gated_clk (buffer_gap_clk)
+  );
+
+  rc_clock_gate u_snap_gate (
+    .clk       (clk),
+    .enable    (take | rst),
+    .scan_en   (scan_en),
+    .gated_clk (snap_clk)
   );
 
   reg [31:0] fullness_q;
@@ -169,54 +231,60 @@ module rc_controller #(
   wire [31:0] level16 = {target_level, 4'd0};
 
   // The fullness enters the row only as L16 - F and B16 - F
-  always @(posedge input_clk) begin
-    if (rst) begin
+  always @(posedge level_gap_clk) begin
+    if (rst)
       level_gap <= 34'd0;
+    else
+      level_gap <= {2'b00, level16} - {2'b00, fullness_q};
+  end
+
+  always @(posedge buffer_gap_clk) begin
+    if (rst)
+      buffer_gap <= 33'd0;
+    else
+      buffer_gap <= {1'b0, buffer16} - {1'b0, fullness_q};
+  end
+
+  always @(posedge snap_clk) begin
+    if (rst) begin
+      snap_target16 <= 27'd0;
       snap_row <= 8'd0;
       snap_parity <= 1'b0;
       snap_epoch <= 1'b0;
-    end else begin
-      level_gap <= {2'b00, level16} - {2'b00, fullness_q};
-      snap_row <= row_index;
-      snap_parity <= parity;
-      snap_epoch <= epoch;
-    end
-  end
-
-  always @(posedge target_clk) begin
-    if (rst) begin
-      buffer_gap <= 33'd0;
-      snap_target16 <= 27'd0;
       snap_base_qp <= 6'd0;
       dec_last_q <= 1'b0;
     end else begin
-      buffer_gap <= {1'b0, buffer16} - {1'b0, fullness_q};
       snap_target16 <= {target_bits, 4'd0};
+      snap_row <= row_index;
+      snap_parity <= parity;
+      snap_epoch <= epoch;
       snap_base_qp <= base_qp;
       dec_last_q <= last_row;
     end
   end
 
+  // Each lane's estimate and QP stay in place until the next take, so the
+  // chosen estimate can be pushed into the table
   wire [SLOTS*32-1:0] slot_estimate;
   wire [LANES*6-1:0]  held_qp;
 
   genvar lane;
   generate
-    for (lane = 0; lane < SLOTS; lane = lane + 1) begin : g_input
+    for (lane = 0; lane < SLOTS; lane = lane + 1) begin : g_slot
       if (lane < LANES) begin : g_lane
-        wire lane_clk;
+        wire slot_clk;
 
-        rc_clock_gate u_gate (
+        rc_clock_gate u_slot_gate (
           .clk       (clk),
           .enable    (take | rst),
           .scan_en   (scan_en),
-          .gated_clk (lane_clk)
+          .gated_clk (slot_clk)
         );
 
         reg [31:0] estimate;
         reg [5:0]  qp;
 
-        always @(posedge lane_clk) begin
+        always @(posedge slot_clk) begin
           if (rst) begin
             estimate <= 32'd0;
             qp <= 6'd0;
@@ -239,37 +307,45 @@ module rc_controller #(
   assign hist_rd_row = row_index;
 
   // DEMAND AND HEADROOM
-  // demand = max(T16 + ((L16 - F) >>> gain), 0), headroom = B16 + T16 - F
-  wire [33:0] level_step = $signed(level_gap) >>> gain_shift;
-  wire [33:0] demand_raw = {7'd0, snap_target16} + level_step;
+  // headroom = B16 + T16 - F and the shifted level gap in the cycle after
+  // the take, demand = max(T16 + ((L16 - F) >>> gain), 0) in the next
+  wire [33:0] level_shifted = $signed(level_gap) >>> gain_shift;
   wire [33:0] headroom_raw = {buffer_gap[32], buffer_gap} + {7'd0, snap_target16};
 
-  wire limit = (step == 4'd1);
-  wire demand_clk;
+  wire level_step_clk;
   wire headroom_clk;
+  wire demand_clk;
 
-  rc_clock_gate u_demand_gate (
+  rc_clock_gate u_level_step_gate (
     .clk       (clk),
-    .enable    (limit | rst),
+    .enable    (phase[1] | rst),
     .scan_en   (scan_en),
-    .gated_clk (demand_clk)
+    .gated_clk (level_step_clk)
   );
 
   rc_clock_gate u_headroom_gate (
     .clk       (clk),
-    .enable    (limit | rst),
+    .enable    (phase[1] | rst),
     .scan_en   (scan_en),
     .gated_clk (headroom_clk)
   );
 
-  reg [32:0] demand;
-  reg [33:0] headroom;
+  rc_clock_gate u_demand_gate (
+    .clk       (clk),
+    .enable    (phase[2] | rst),
+    .scan_en   (scan_en),
+    .gated_clk (demand_clk)
+  );
 
-  always @(posedge demand_clk) begin
+  reg [33:0] level_step;
+  reg [33:0] headroom;
+  reg [32:0] demand;
+
+  always @(posedge level_step_clk) begin
     if (rst)
-      demand <= 33'd0;
+      level_step <= 34'd0;
     else
-      demand <= demand_raw[33] ? 33'd0 : demand_raw[32:0];
+      level_step <= level_shifted;
   end
 
   always @(posedge headroom_clk) begin
@@ -279,101 +355,274 @@ module rc_controller #(
       headroom <= headroom_raw;
   end
 
-  // RATIO
-  wire ratio_clk;
+  wire [33:0] demand_raw = {7'd0, snap_target16} + level_step;
 
-  rc_clock_gate u_ratio_gate (
-    .clk       (clk),
-    .enable    ((step == STEP_RATIO) | rst),
-    .scan_en   (scan_en),
-    .gated_clk (ratio_clk)
-  );
-
-  reg [15:0] ratio;
-
-  always @(posedge ratio_clk) begin
+  always @(posedge demand_clk) begin
     if (rst)
-      ratio <= 16'd0;
+      demand <= 33'd0;
     else
-      ratio <= hist_rd_valid_word ? hist_rd_ratio : 16'h4000;
+      demand <= demand_raw[33] ? 33'd0 : demand_raw[32:0];
   end
 
-  // CORRECTION AND SCORING
-  // Two multipliers take one lane pair a cycle. Each 32 x 16 product is
-  // split into four 32 x 4 partial products, summed in the next stage.
-  wire issue = (step >= STEP_ISSUE) & (step < STEP_ISSUE + PAIR_STEPS);
-  wire sum = (step >= STEP_SUM) & (step < STEP_SUM + PAIR_STEPS);
-  wire score = (step >= STEP_KEY) & (step < STEP_KEY + PAIR_STEPS);
-  wire pick = (step >= STEP_PICK) & (step < STEP_PICK + PAIR_STEPS);
+  // OUTSTANDING TABLE READ
+  // Entries hold {tag, E, R}. The head entry is copied out of the table in
+  // the cycle after a pop, and its corrected estimate is kept beside it and
+  // worked out again on the idle multiplier.
+  reg  [4:0]  write_pointer;
+  reg  [4:0]  read_pointer;
+  reg  [31:0] excluded;
+  reg  [9:0]  head_tag;
+  reg  [31:0] head_estimate;
+  reg  [15:0] head_ratio;
+  reg         head_reload;
+  reg  [33:0] head_corrected;
+  reg         head_known;
 
-  wire [1:0] issue_pair = step[1:0] - STEP_ISSUE[1:0];
-  wire [1:0] key_pair = step[1:0] - STEP_KEY[1:0];
-  wire [1:0] pick_pair = step[1:0] - STEP_PICK[1:0];
+  wire [DEPTH*10-1:0] entry_tag;
+  wire [DEPTH*32-1:0] entry_estimate;
+  wire [DEPTH*16-1:0] entry_ratio;
 
-  wire [69:0] slot_key;
-  wire [67:0] slot_corrected;
-  wire [69:0] slot_delta;
+  // MULTIPLIER OPERANDS
+  // Two multipliers take one lane pair a cycle. Multiplier 0 also works out
+  // the head's corrected estimate whenever the row leaves it free.
+  reg recompute_issue;
+  reg recompute_tree;
+  reg recompute_add;
+
+  wire head_pending = ~head_known & (table_count != 6'd0);
+  wire recompute = head_pending & ~head_reload & ~recompute_issue & ~recompute_tree & ~recompute_add & ~pre;
+
+  wire [15:0] row_ratio = hist_rd_valid_word ? hist_rd_ratio : 16'h4000;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      recompute_issue <= 1'b0;
+      recompute_tree <= 1'b0;
+      recompute_add <= 1'b0;
+    end else begin
+      recompute_issue <= recompute;
+      recompute_tree <= recompute_issue;
+      recompute_add <= recompute_tree;
+    end
+  end
+
+  wire [69:0] side_key;
+  wire [67:0] side_key_corrected;
+  wire [33:0] recomputed;
+  wire [15:0] push_ratio;
 
   genvar side;
   generate
     for (side = 0; side < 2; side = side + 1) begin : g_multiplier
-      wire [31:0]  operand = slot_estimate[(2 * issue_pair + side) * 32 +: 32];
-      wire [143:0] partial;
+      wire own_pre = pre | ((side == 0) & recompute);
+      wire own_issue = issue | ((side == 0) & recompute_issue);
+      wire own_tree = tree | ((side == 0) & recompute_tree);
+      wire digit_load = phase[ISSUE] | ((side == 0) & recompute_issue);
 
-      genvar part;
-      for (part = 0; part < 4; part = part + 1) begin : g_part
-        wire partial_clk;
+      // Lane 2p + side of pair p, picked by the phase bits
+      reg [31:0] pair_estimate;
 
-        rc_clock_gate u_partial_gate (
-          .clk       (clk),
-          .enable    (issue | rst),
-          .scan_en   (scan_en),
-          .gated_clk (partial_clk)
-        );
+      integer pair;
 
-        reg [35:0] value;
-
-        always @(posedge partial_clk) begin
-          if (rst)
-            value <= 36'd0;
-          else
-            value <= {4'd0, operand} * {32'd0, ratio[part*4 +: 4]};
-        end
-
-        assign partial[part*36 +: 36] = value;
+      always @(*) begin
+        pair_estimate = 32'd0;
+        for (pair = 0; pair < PAIRS; pair = pair + 1)
+          pair_estimate = pair_estimate | (slot_estimate[(2*pair + side)*32 +: 32] & {32{phase[PRE + pair]}});
       end
 
-      // C = (E * R + 0x2000) >> 14
+      wire pre_clk;
+
+      rc_clock_gate u_pre_gate (
+        .clk       (clk),
+        .enable    (own_pre | rst),
+        .scan_en   (scan_en),
+        .gated_clk (pre_clk)
+      );
+
+      reg [31:0] picked;
+
+      always @(posedge pre_clk) begin
+        picked <= (side == 0) & ~pre ? head_estimate : pair_estimate;
+      end
+
+      // OPERANDS
+      // The estimate goes on with its triple, so that each radix-4 digit of
+      // the ratio selects 0, E, 2E or 3E.
+      wire operand_clk;
+      wire triple_clk;
+
+      rc_clock_gate u_operand_gate (
+        .clk       (clk),
+        .enable    (own_issue | rst),
+        .scan_en   (scan_en),
+        .gated_clk (operand_clk)
+      );
+
+      rc_clock_gate u_triple_gate (
+        .clk       (clk),
+        .enable    (own_issue | rst),
+        .scan_en   (scan_en),
+        .gated_clk (triple_clk)
+      );
+
+      reg [31:0] operand;
+      reg [33:0] triple;
+
+      always @(posedge operand_clk) begin
+        operand <= picked;
+      end
+
+      always @(posedge triple_clk) begin
+        triple <= {1'b0, picked, 1'b0} + {2'b00, picked};
+      end
+
+      // One-hot selects of the eight digits, in two copies that each drive
+      // half a row. Each copy has a gate of its own, which keeps synthesis
+      // from merging them.
+      wire [15:0] ratio_next = (side == 0) & ~phase[ISSUE] ? head_ratio : row_ratio;
+      wire [23:0] digit_next;
+      wire [47:0] digit_copies;
+
+      genvar digit;
+      for (digit = 0; digit < 8; digit = digit + 1) begin : g_digit
+        wire [1:0] value = ratio_next[2*digit +: 2];
+
+        assign digit_next[digit] = (value == 2'd1);
+        assign digit_next[8 + digit] = (value == 2'd2);
+        assign digit_next[16 + digit] = (value == 2'd3);
+      end
+
+      genvar copy;
+      for (copy = 0; copy < 2; copy = copy + 1) begin : g_copy
+        wire digit_clk;
+
+        rc_clock_gate u_digit_gate (
+          .clk       (clk),
+          .enable    (digit_load | rst),
+          .scan_en   (scan_en),
+          .gated_clk (digit_clk)
+        );
+
+        reg [23:0] selects;
+
+        always @(posedge digit_clk) begin
+          selects <= digit_next;
+        end
+
+        assign digit_copies[copy*24 +: 24] = selects;
+      end
+
+      // PARTIAL PRODUCTS
+      // E * R + 0x2000 stays below 2^48. One row per digit, and the
+      // rounding constant as a ninth row.
+      wire [47:0] row0 = {14'd0, digit_row(operand, triple, digit_copies, 0)};
+      wire [47:0] row1 = {12'd0, digit_row(operand, triple, digit_copies, 1), 2'd0};
+      wire [47:0] row2 = {10'd0, digit_row(operand, triple, digit_copies, 2), 4'd0};
+      wire [47:0] row3 = {8'd0, digit_row(operand, triple, digit_copies, 3), 6'd0};
+      wire [47:0] row4 = {6'd0, digit_row(operand, triple, digit_copies, 4), 8'd0};
+      wire [47:0] row5 = {4'd0, digit_row(operand, triple, digit_copies, 5), 10'd0};
+      wire [47:0] row6 = {2'd0, digit_row(operand, triple, digit_copies, 6), 12'd0};
+      wire [47:0] row7 = {digit_row(operand, triple, digit_copies, 7), 14'd0};
+      wire [47:0] row8 = 48'h2000;
+
+      // REDUCTION TREE
+      // Nine rows reduce to three through three levels of carry-save adders
+      wire [47:0] sum1a = csa_sum(row0, row1, row2);
+      wire [47:0] carry1a = csa_carry(row0, row1, row2);
+      wire [47:0] sum1b = csa_sum(row3, row4, row5);
+      wire [47:0] carry1b = csa_carry(row3, row4, row5);
+      wire [47:0] sum1c = csa_sum(row6, row7, row8);
+      wire [47:0] carry1c = csa_carry(row6, row7, row8);
+
+      wire [47:0] sum2a = csa_sum(sum1a, carry1a, sum1b);
+      wire [47:0] carry2a = csa_carry(sum1a, carry1a, sum1b);
+      wire [47:0] sum2b = csa_sum(carry1b, sum1c, carry1c);
       /* verilator lint_off UNUSEDSIGNAL */
-      wire [47:0] product = {12'd0, partial[35:0]} + {8'd0, partial[71:36], 4'd0} + {4'd0, partial[107:72], 8'd0} + {partial[143:108], 12'd0} + 48'h2000;
+      wire [47:0] carry2b = csa_carry(carry1b, sum1c, carry1c);
       /* verilator lint_on UNUSEDSIGNAL */
 
+      wire [47:0] sum3 = csa_sum(sum2a, carry2a, sum2b);
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [47:0] carry3 = csa_carry(sum2a, carry2a, sum2b);
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      // TREE STAGE
       wire sum_clk;
+      wire carry_clk;
+      wire rest_clk;
 
       rc_clock_gate u_sum_gate (
         .clk       (clk),
-        .enable    (sum | rst),
+        .enable    (own_tree | rst),
         .scan_en   (scan_en),
         .gated_clk (sum_clk)
       );
 
-      reg [33:0] corrected;
+      rc_clock_gate u_carry_gate (
+        .clk       (clk),
+        .enable    (own_tree | rst),
+        .scan_en   (scan_en),
+        .gated_clk (carry_clk)
+      );
+
+      rc_clock_gate u_rest_gate (
+        .clk       (clk),
+        .enable    (own_tree | rst),
+        .scan_en   (scan_en),
+        .gated_clk (rest_clk)
+      );
+
+      reg [47:0] tree_sum;
+      reg [47:1] tree_carry;    // bit 0 of a carry row is always 0
+      reg [47:1] tree_rest;
 
       always @(posedge sum_clk) begin
-        if (rst)
-          corrected <= 34'd0;
-        else
-          corrected <= product[47:14];
+        tree_sum <= sum3;
       end
 
+      always @(posedge carry_clk) begin
+        tree_carry <= carry3[47:1];
+      end
+
+      always @(posedge rest_clk) begin
+        tree_rest <= carry2b[47:1];
+      end
+
+      // FINAL ADD
+      // C = (E * R + 0x2000) >> 14
+      wire [47:0] sum4 = csa_sum(tree_sum, {tree_carry, 1'b0}, {tree_rest, 1'b0});
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [47:0] carry4 = csa_carry(tree_sum, {tree_carry, 1'b0}, {tree_rest, 1'b0});
+      wire [47:0] product = sum4 + carry4;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      wire corrected_clk;
+
+      rc_clock_gate u_corrected_gate (
+        .clk       (clk),
+        .enable    (add | rst),
+        .scan_en   (scan_en),
+        .gated_clk (corrected_clk)
+      );
+
+      reg [33:0] corrected;
+
+      always @(posedge corrected_clk) begin
+        corrected <= product[47:14];
+      end
+
+      // SCORES
       // over = C > headroom, error = |C - demand|
       wire        over = $signed({2'b00, corrected}) > $signed({{2{headroom[33]}}, headroom});
       wire [34:0] rise = {1'b0, corrected} - {2'b00, demand};
       wire [33:0] fall = {1'b0, demand} - corrected;
-      wire [33:0] error = rise[34] ? fall[33:0] : rise[33:0];
+      wire [33:0] error = rise[34] ? fall : rise[33:0];
+
+      // A padding lane of an odd lane count gets the largest key
+      wire pad = (side == 1) & (LANES % 2 == 1) & phase[SCORE + PAIRS - 1];
 
       wire key_clk;
-      wire carry_clk;
+      wire key_corrected_clk;
 
       rc_clock_gate u_key_gate (
         .clk       (clk),
@@ -382,99 +631,90 @@ module rc_controller #(
         .gated_clk (key_clk)
       );
 
-      rc_clock_gate u_carry_gate (
+      rc_clock_gate u_key_corrected_gate (
         .clk       (clk),
         .enable    (score | rst),
         .scan_en   (scan_en),
-        .gated_clk (carry_clk)
+        .gated_clk (key_corrected_clk)
       );
 
       reg [34:0] key;
       reg [33:0] key_corrected;
-      reg [34:0] key_delta;
-
-      // A padding lane of an odd lane count gets the largest key
-      wire pad = (side == 1) & (LANES % 2 == 1) & (key_pair == PAIR_STEPS[1:0] - 2'd1);
 
       always @(posedge key_clk) begin
-        if (rst)
-          key <= 35'd0;
-        else
-          key <= pad ? {35{1'b1}} : {over, error};
+        key <= pad ? {35{1'b1}} : {over, error};
       end
 
-      always @(posedge carry_clk) begin
-        if (rst)
-          key_corrected <= 34'd0;
-        else
-          key_corrected <= corrected;
+      always @(posedge key_corrected_clk) begin
+        key_corrected <= corrected;
       end
 
-      wire delta_clk;
+      assign side_key[side*35 +: 35] = key;
+      assign side_key_corrected[side*34 +: 34] = key_corrected;
 
-      rc_clock_gate u_delta_gate (
-        .clk       (clk),
-        .enable    (score | rst),
-        .scan_en   (scan_en),
-        .gated_clk (delta_clk)
-      );
-
-      // Fullness change if this lane is chosen, C - T16
-      always @(posedge delta_clk) begin
-        if (rst)
-          key_delta <= 35'd0;
-        else
-          key_delta <= {1'b0, corrected} - {8'd0, snap_target16};
+      if (side == 0) begin : g_recomputed
+        assign recomputed = product[47:14];
+      end else begin : g_push_ratio
+        // The table keeps the ratio itself, rebuilt from the digit selects
+        for (digit = 0; digit < 8; digit = digit + 1) begin : g_ratio_bits
+          assign push_ratio[2*digit] = digit_copies[digit] | digit_copies[16 + digit];
+          assign push_ratio[2*digit + 1] = digit_copies[8 + digit] | digit_copies[16 + digit];
+        end
       end
-
-      assign slot_key[side*35 +: 35] = key;
-      assign slot_corrected[side*34 +: 34] = key_corrected;
-      assign slot_delta[side*35 +: 35] = key_delta;
     end
   endgenerate
 
   // LANE CHOICE
   // Keys arrive lane pair by lane pair in rising lane order. A later lane
   // wins an equal key, so ties go to the higher QP.
-  wire [34:0] key_even = slot_key[34:0];
-  wire [34:0] key_odd = slot_key[69:35];
+  wire [34:0] key_even = side_key[34:0];
+  wire [34:0] key_odd = side_key[69:35];
+
+  reg  [1:0] pick_pair;
+
+  integer pair_index;
+
+  always @(*) begin
+    pick_pair = 2'd0;
+    for (pair_index = 1; pair_index < PAIRS; pair_index = pair_index + 1)
+      if (phase[PICK + pair_index])
+        pick_pair = pair_index[1:0];
+  end
 
   reg  [34:0] best_key;
   reg  [33:0] best_corrected;
-  reg  [34:0] best_delta;
   reg  [2:0]  best_index;
 
   wire        odd_wins = (key_odd <= key_even);
   wire        odd_beats_best = (key_odd <= best_key);
   wire        even_beats_best = (key_even <= best_key);
   wire [34:0] pair_key = odd_wins ? key_odd : key_even;
-  wire [33:0] pair_corrected = odd_wins ? slot_corrected[67:34] : slot_corrected[33:0];
-  wire [34:0] pair_delta = odd_wins ? slot_delta[69:35] : slot_delta[34:0];
-  wire [2:0]  pair_index = {pick_pair, odd_wins};
-
-  wire pair_wins = (step == STEP_PICK) | (odd_wins ? odd_beats_best : even_beats_best);
+  wire [33:0] pair_corrected = odd_wins ? side_key_corrected[67:34] : side_key_corrected[33:0];
+  wire        pair_wins = phase[PICK] | (odd_wins ? odd_beats_best : even_beats_best);
 
   wire best_clk;
   wire chosen_clk;
 
   rc_clock_gate u_best_gate (
     .clk       (clk),
-    .enable    ((pick & pair_wins) | rst),
+    .enable    (pick | rst),
     .scan_en   (scan_en),
     .gated_clk (best_clk)
   );
 
   rc_clock_gate u_chosen_gate (
     .clk       (clk),
-    .enable    ((pick & pair_wins) | rst),
+    .enable    (pick | rst),
     .scan_en   (scan_en),
     .gated_clk (chosen_clk)
   );
 
+  // The compare selects data rather than a clock-gate enable, which would
+  // need the result earlier in the cycle
   always @(posedge best_clk) begin
     if (rst)
       best_key <= 35'd0;
-    else
+    else if (pair_wins)
       best_key <= pair_key;
   end
 
@@ -482,26 +722,10 @@ module rc_controller #(
     if (rst) begin
       best_corrected <= 34'd0;
       best_index <= 3'd0;
-    end else begin
+    end else if (pair_wins) begin
       best_corrected <= pair_corrected;
-      best_index <= pair_index;
+      best_index <= {pick_pair, odd_wins};
     end
-  end
-
-  wire best_delta_clk;
-
-  rc_clock_gate u_best_delta_gate (
-    .clk       (clk),
-    .enable    ((pick & pair_wins) | rst),
-    .scan_en   (scan_en),
-    .gated_clk (best_delta_clk)
-  );
-
-  always @(posedge best_delta_clk) begin
-    if (rst)
-      best_delta <= 35'd0;
-    else
-      best_delta <= pair_delta;
   end
 
   // DECISION
@@ -510,8 +734,6 @@ module rc_controller #(
   wire [5:0]  chosen_offset = chosen_qp - snap_base_qp;   // within -4..+4
   /* verilator lint_on UNUSEDSIGNAL */
   wire [19:0] estimate_bits = (best_corrected[33:24] != 10'd0) ? 20'hFFFFF : best_corrected[23:4];
-
-  wire decide = (step == STEP_DECIDE);
 
   wire decision_clk;
 
@@ -538,23 +760,13 @@ module rc_controller #(
       dec_valid_q <= decide | (dec_valid_q & ~m_dec_ready);
   end
 
-  // OUTSTANDING TABLE
-  // Entries hold {tag, C, E} and are pushed the cycle after the decision
-  // handshake. Entries load the push bus during reset, which is zero by then,
-  // because its sources reset in the first cycle.
-  reg  [4:0]  write_pointer;
-  reg  [4:0]  read_pointer;
-  reg  [31:0] excluded;
-
-  wire        push = accept_q;
+  // OUTSTANDING TABLE WRITE
+  // Entries are pushed the cycle after the decision handshake. They load
+  // the push bus during reset, which is zero by then, because its sources
+  // reset in the first cycle.
   wire [9:0]  push_tag = dec_data_q[39:30];
-  wire [33:0] push_corrected = best_corrected;
   wire [31:0] push_estimate = slot_estimate[best_index*32 +: 32];
-
-  wire [DEPTH*10-1:0] entry_tag;
-  wire [DEPTH*34-1:0] entry_corrected;
-  wire [DEPTH*32-1:0] entry_estimate;
-  wire [DEPTH-1:0]    push_select;
+  wire [DEPTH-1:0] push_select;
 
   genvar entry;
   generate
@@ -581,12 +793,12 @@ module rc_controller #(
       );
 
       reg [9:0]  tag;
-      reg [33:0] corrected;
+      reg [15:0] ratio;
       reg [31:0] estimate;
 
       always @(posedge tag_clk) begin
         tag <= push_tag;
-        corrected <= push_corrected;
+        ratio <= push_ratio;
       end
 
       always @(posedge estimate_clk) begin
@@ -594,7 +806,7 @@ module rc_controller #(
       end
 
       assign entry_tag[entry*10 +: 10] = tag;
-      assign entry_corrected[entry*34 +: 34] = corrected;
+      assign entry_ratio[entry*16 +: 16] = ratio;
       assign entry_estimate[entry*32 +: 32] = estimate;
     end
   endgenerate
@@ -612,7 +824,6 @@ module rc_controller #(
     end
   endgenerate
 
-
   wire excluded_clk;
 
   rc_clock_gate u_excluded_gate (
@@ -629,10 +840,91 @@ module rc_controller #(
       excluded <= excluded_next;
   end
 
+  // HEAD ESTIMATE
+  // A push into an empty table brings its corrected estimate along. After
+  // a pop that leaves entries, the count port waits for the recomputed one.
+  wire table_after_pop_empty = (table_count == 6'd0) | ((table_count == 6'd1) & pop);
+  wire push_to_head = push & table_after_pop_empty;
+
+  wire head_clk;
+
+  rc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (push_to_head | recompute_add | rst),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    if (rst)
+      head_corrected <= 34'd0;
+    else
+      head_corrected <= recompute_add ? recomputed : best_corrected;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      head_known <= 1'b0;
+    else if (push_to_head | recompute_add)
+      head_known <= 1'b1;
+    else if (pop)
+      head_known <= 1'b0;
+  end
+
+  // HEAD ENTRY
+  // The copy is made before the count port can take the next count, so
+  // only these registers see the read multiplexer of the table.
+  wire head_entry_clk;
+  wire head_estimate_clk;
+
+  rc_clock_gate u_head_entry_gate (
+    .clk       (clk),
+    .enable    (push_to_head | head_reload | rst),
+    .scan_en   (scan_en),
+    .gated_clk (head_entry_clk)
+  );
+
+  rc_clock_gate u_head_estimate_gate (
+    .clk       (clk),
+    .enable    (push_to_head | head_reload | rst),
+    .scan_en   (scan_en),
+    .gated_clk (head_estimate_clk)
+  );
+
+  always @(posedge head_entry_clk) begin
+    if (rst) begin
+      head_tag <= 10'd0;
+      head_ratio <= 16'd0;
+    end else if (push_to_head) begin
+      head_tag <= push_tag;
+      head_ratio <= push_ratio;
+    end else begin
+      head_tag <= entry_tag[read_pointer*10 +: 10];
+      head_ratio <= entry_ratio[read_pointer*16 +: 16];
+    end
+  end
+
+  always @(posedge head_estimate_clk) begin
+    if (rst)
+      head_estimate <= 32'd0;
+    else if (push_to_head)
+      head_estimate <= push_estimate;
+    else
+      head_estimate <= entry_estimate[read_pointer*32 +: 32];
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      head_reload <= 1'b0;
+    else
+      head_reload <= pop;
+  end
+
   // COUNT PORT
   reg        bits_ready_q;
   reg        head_stage;
   reg        delta_stage;
+  reg        count_book;
   reg        divide_stage;
   reg [31:0] bits_data_q;
 
@@ -655,14 +947,11 @@ module rc_controller #(
   end
 
   // HEAD MATCH
-  wire [9:0]  head_tag = entry_tag[read_pointer*10 +: 10];
-  wire [33:0] head_corrected = entry_corrected[read_pointer*34 +: 34];
-  wire [31:0] head_estimate = entry_estimate[read_pointer*32 +: 32];
-  wire        head_excluded = excluded[read_pointer] | switch_hit[read_pointer];
-
+  wire head_excluded = excluded[read_pointer] | switch_hit[read_pointer];
   wire head_match = head_stage & (table_count != 6'd0) & (bits_data_q[31:22] == head_tag);
   wire head_miss = head_stage & ~head_match;
-  wire pop = head_match;
+
+  assign pop = head_match;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -679,34 +968,36 @@ module rc_controller #(
   end
 
   // BOOKING
+  // The count's fullness term, (count << 4) - C, is formed beside the
+  // match, so the fullness update follows in two more cycles
   wire booking_clk;
-  wire book_corrected_clk;
   wire book_estimate_clk;
+  wire count_delta_clk;
 
   rc_clock_gate u_booking_gate (
     .clk       (clk),
-    .enable    (head_match | rst),
+    .enable    (head_stage | rst),
     .scan_en   (scan_en),
     .gated_clk (booking_clk)
   );
 
-  rc_clock_gate u_book_corrected_gate (
-    .clk       (clk),
-    .enable    (head_match | rst),
-    .scan_en   (scan_en),
-    .gated_clk (book_corrected_clk)
-  );
-
   rc_clock_gate u_book_estimate_gate (
     .clk       (clk),
-    .enable    (head_match | rst),
+    .enable    (head_stage | rst),
     .scan_en   (scan_en),
     .gated_clk (book_estimate_clk)
   );
 
+  rc_clock_gate u_count_delta_gate (
+    .clk       (clk),
+    .enable    (head_stage | rst),
+    .scan_en   (scan_en),
+    .gated_clk (count_delta_clk)
+  );
+
   reg [21:0] book_count;
-  reg [33:0] book_corrected;
   reg [31:0] book_estimate;
+  reg [34:0] count_delta;
   reg [7:0]  book_row;
   reg        book_parity;
   reg        book_excluded;
@@ -723,18 +1014,18 @@ module rc_controller #(
     end
   end
 
-  always @(posedge book_corrected_clk) begin
-    if (rst)
-      book_corrected <= 34'd0;
-    else
-      book_corrected <= head_corrected;
-  end
-
   always @(posedge book_estimate_clk) begin
     if (rst)
       book_estimate <= 32'd0;
     else
       book_estimate <= head_estimate;
+  end
+
+  always @(posedge count_delta_clk) begin
+    if (rst)
+      count_delta <= 35'd0;
+    else
+      count_delta <= {9'd0, bits_data_q[21:0], 4'd0} - {1'b0, head_corrected};
   end
 
   // The entry in booking is excluded by a frame switch like a table entry
@@ -752,7 +1043,8 @@ module rc_controller #(
 
   wire start_divide = delta_stage & ~book_skip;
   wire write_history = divide_stage & div_done & ~book_skip;
-  wire bits_busy = bits_take | head_match | start_divide | (divide_stage & ~div_done);
+  wire head_waiting = head_pending & ~recompute_add;
+  wire bits_busy = bits_take | head_match | start_divide | (divide_stage & ~div_done) | head_waiting;
 
   reg [7:0] dropped_q;
 
@@ -761,65 +1053,72 @@ module rc_controller #(
       bits_ready_q <= 1'b0;
       head_stage <= 1'b0;
       delta_stage <= 1'b0;
+      count_book <= 1'b0;
       divide_stage <= 1'b0;
       dropped_q <= 8'd0;
     end else begin
       bits_ready_q <= ~bits_busy;
       head_stage <= bits_take;
       delta_stage <= head_match;
+      count_book <= delta_stage;
       divide_stage <= start_divide | (divide_stage & ~div_done);
       if (head_miss & (dropped_q != 8'hFF))
         dropped_q <= dropped_q + 8'd1;
     end
   end
 
-  wire [34:0] count_delta_next = {9'd0, book_count, 4'd0} - {1'b0, book_corrected};
+  // FULLNESS
+  // The decision and count terms that are due are added one cycle ahead, so
+  // that two updates in one cycle are clamped once. The decision term is
+  // C - T16, taken as C + ~T16 with the missing 1 in bit 0 of the carry row.
+  wire [47:0] decision_corrected = decide ? {14'd0, best_corrected} : 48'd0;
+  wire [47:0] decision_target = decide ? ~{21'd0, snap_target16} : 48'd0;
+  wire [47:0] count_term = delta_stage ? {{13{count_delta[34]}}, count_delta} : 48'd0;
 
-  wire delta_clk;
+  wire [47:0] change_sum = csa_sum(decision_corrected, decision_target, count_term);
+  wire [47:0] change_carry = csa_carry(decision_corrected, decision_target, count_term) | {47'd0, decide};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [47:0] change_next = change_sum + change_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  rc_clock_gate u_delta_gate (
+  wire change_clk;
+
+  rc_clock_gate u_change_gate (
     .clk       (clk),
-    .enable    (delta_stage | rst),
+    .enable    (decide | delta_stage | rst),
     .scan_en   (scan_en),
-    .gated_clk (delta_clk)
+    .gated_clk (change_clk)
   );
 
-  reg [34:0] count_delta;
-  reg        count_book;
+  reg [36:0] change;
 
-  always @(posedge delta_clk) begin
+  always @(posedge change_clk) begin
     if (rst)
-      count_delta <= 35'd0;
+      change <= 37'd0;
     else
-      count_delta <= count_delta_next;
+      change <= change_next[36:0];
   end
 
-  always @(posedge clk) begin
-    if (rst)
-      count_book <= 1'b0;
-    else
-      count_book <= delta_stage;
-  end
-
-  // FULLNESS
-  // A decision and a count that meet in one cycle are added and clamped once
-  // The upper clamp is taken from a second sum, F + terms - B16 - 1, which
-  // is formed beside the first so that no compare follows the adder.
-  wire        decision_book = (step == STEP_BOOK);
-  wire [36:0] decision_term = decision_book ? {{2{best_delta[34]}}, best_delta} : 37'd0;
-  wire [36:0] count_term = count_book ? {{2{count_delta[34]}}, count_delta} : 37'd0;
+  // F + change gives the lower clamp by its sign, and F + change - B16 - 1
+  // the upper clamp, both with B16 as it stands in the update cycle
+  wire [47:0] fullness_row = {16'd0, fullness_q};
+  wire [47:0] change_row = {{11{change[36]}}, change};
+  wire [47:0] buffer_row = ~{16'd0, buffer16};
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [36:0] fullness_sum = {5'd0, fullness_q} + decision_term + count_term;
-  wire [36:0] fullness_excess = {5'd0, fullness_q} + decision_term + count_term + {5'h1F, ~buffer16};
+  wire [47:0] fullness_sum = fullness_row + change_row;
+  wire [47:0] excess_sum = csa_sum(fullness_row, change_row, buffer_row);
+  wire [47:0] excess_carry = csa_carry(fullness_row, change_row, buffer_row);
+  wire [47:0] fullness_excess = excess_sum + excess_carry;
   /* verilator lint_on UNUSEDSIGNAL */
   wire        fullness_low = fullness_sum[36];
   wire        fullness_high = ~fullness_low & ~fullness_excess[36];
+  wire        fullness_update = decision_book | count_book;
 
   wire fullness_clk;
 
   rc_clock_gate u_fullness_gate (
     .clk       (clk),
-    .enable    (decision_book | count_book | rst),
+    .enable    (fullness_update | rst),
     .scan_en   (scan_en),
     .gated_clk (fullness_clk)
   );
@@ -834,7 +1133,7 @@ module rc_controller #(
   end
 
   // OUTPUTS
-  assign lane_sum_take = take_q;
+  assign lane_sum_take = taken;
   assign m_dec_valid = dec_valid_q;
   assign m_dec_data = dec_data_q;
   assign s_bits_ready = bits_ready_q;

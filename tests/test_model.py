@@ -19,7 +19,7 @@ def place(levels_by_index, n=4):
 
 def controller(base_qp=30, row_target=400, height8_m1=7, width_m1=0, buffer_size=1000,
                target_level=500, gain_shift=2, hist_reset=0, epoch=0, rc=None):
-    rc = rc or m.RateController()
+    rc = rc or m.RateController(lanes=6)
     rc.write_register(m.REGISTERS["BUFFER_SIZE"], buffer_size)
     rc.write_register(m.REGISTERS["TARGET_LEVEL"], target_level)
     rc.write_register(m.REGISTERS["GAIN"], gain_shift)
@@ -74,11 +74,13 @@ def test_quantize_hand_values():
 
 
 def test_lane_qps_clip():
-    assert m.lane_qps(30) == [28, 29, 30, 31, 32, 33]
-    assert m.lane_qps(0) == [0, 0, 0, 1, 2, 3]
-    assert m.lane_qps(50) == [48, 49, 50, 51, 51, 51]
-    assert m.lane_qps(63) == [49, 50, 51, 51, 51, 51]
+    assert m.lane_qps(30, lanes=6) == [28, 29, 30, 31, 32, 33]
+    assert m.lane_qps(0, lanes=6) == [0, 0, 0, 1, 2, 3]
+    assert m.lane_qps(50, lanes=6) == [48, 49, 50, 51, 51, 51]
+    assert m.lane_qps(63, lanes=6) == [49, 50, 51, 51, 51, 51]
     assert m.lane_qps(30, lanes=4) == [29, 30, 31, 32]
+    assert m.lane_qps(50, lanes=4) == [49, 50, 51, 51]
+    assert m.lane_qps(0, lanes=4) == [0, 0, 1, 2]
 
 
 # LEVEL STATISTICS
