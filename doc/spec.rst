@@ -282,7 +282,9 @@ frame whose height leaves k quarter rows in it (k = 4 for a full row).
    ``qp_sel - bqp``, row ``r``, frame parity and epoch.
 #. Fullness. ``F = clamp(F + C_sel - T16, 0, B16)``.
 #. Outstanding entry. When the decision is accepted on the link, an entry
-   ``{tag, E_sel, C_sel, excluded = 0}`` is added, with the tag ``{epoch, parity, r}``.
+   ``{tag, E_sel, C_sel, excluded = 0}`` is added, with the tag ``{epoch, parity, r}``. The RTL
+   stores ``E_sel`` and the ratio ``R`` of the row (58 bits an entry) and recomputes ``C_sel``
+   exactly for the oldest entry on an idle multiplier, which gives the same results.
 
 Lanes that clip to one QP see the same coefficients at the same QP, so their estimates and scores
 are equal. They tie, the highest index wins, and the offset carried is that lane's clipped QP

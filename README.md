@@ -5,7 +5,7 @@ every transform coefficient of a 32-pixel CTU row at each candidate QP offset in
 estimates the coded bits from level statistics, corrects the estimate by the previous frame's
 measured ratio for the same row, and picks one QP offset per row from a virtual-buffer check,
 before the row's entropy pass. It is one flat block on ASAP7 at 1.0625 GHz (941 ps), with six
-`fakeram_256x64` SRAMs and LANES_PLACEHOLDER candidate lanes.
+`fakeram_256x64` SRAMs and four candidate lanes.
 
 ![placed layout](runs/placed.png)
 
@@ -19,11 +19,41 @@ The design is **not signed off**. The flow stops after detailed placement, and n
 routing, GDS or full sign-off run exists yet. Every open item is listed in `signoff/pending` and
 in the table below.
 
-RESULTS_TABLE_PLACEHOLDER
+| target (the specification's) | measured | run |
+| --- | --- | --- |
+| clock 941 ps at SS, 5% OCV, 28 ps setup uncertainty | WNS +86.7 ps, TNS 0 after detailed placement, ideal clocks | r05 |
+| hold at FF, 8 ps uncertainty | not measured (no clock tree) | |
+| about 50,000 placed cells | 53,876 placed cells, four lanes | r01, r05 |
+| 3:2 die, 54% starting utilization | core 178.1 x 118.8 um at 54%, 57% after placement | r05 |
+| decision at most 170 cycles after a row's last coefficient | 154 cycles (bench, every run) | bench, r03 |
+| two coefficients a cycle (at least 1.9 reported at 16 CTUs wide) | 1.934 | bench `workload` |
+| row-end drain at most 384 stall cycles a row | 384 | r03 |
+| clock insertion at most 350 ps, skew at most 80 ps | 441 ps and 64 ps at SS on a trial tree (estimate) | r04 |
+| at least 92% of flops behind clock gates | 98.4% on a six-lane placed database | r04 |
+| SLVT at most 32% of cells | 0% | r04 |
+| idle power at most 15%, 4K30 at most 35% of full load | not measured | |
+| static IR drop at most 3% per rail | not measured | |
+| signals on M1 to M7, power on M8 and M9 | held by the flow settings and the floorplan check | r05 |
+| bench, coverage and mutants | every run passes; coverage and mutants pass their bars | `make ci` |
+
+The bench figures come from `signoff run --only design,bench,coverage,mutants`; the layout figures
+come from `make place` at the committed RTL, with estimated placement parasitics.
 
 ## Open items
 
-OPEN_PLACEHOLDER
+- Clock tree, routing, GDS, extraction and a whole `signoff run` do not exist yet; the pending
+  list names each check that cannot run until they do.
+- Clock insertion at SS is about 90 ps over its limit on the trial tree (r04). The tree's root
+  sits in the middle of the die and its delay buffers double the trunk's budget, and the SRAM clock
+  gates need upsizing.
+- The lanes are placed as blobs, not as the horizontal stripes of the floorplan.
+- The controller is the largest unit outside the lanes (about 17,000 cells), mostly its
+  32-entry outstanding-decision table; a smaller table would allow five lanes at the same size.
+- Four mutants survive within the bars (a quantizer carry bit, two history-write guards and a
+  count-booking guard). Each needs a sharper test.
+- Power, IR drop, hold, the scan-shift simulation and the four-state reset check have not been run
+  on a final netlist.
+- RTL freeze has not been declared.
 
 ## Using it
 
