@@ -104,8 +104,9 @@ EARLY_OUT ?= $(FLOW_DIR)/early
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/maracaibo_rc.toml --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
 
-# The CI share of the flow stops at global placement.
-flow_ci: $(RESULTS)/3_1_global_place.odb $(OBJECTS)/vars.sh
+# The CI share of the flow runs through global placement and its legalization, so that the
+# floorplan check sees legal cells.
+flow_ci: $(RESULTS)/3_place.odb $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && openroad -no_init -no_splash -exit -db $< scripts/check_floorplan.tcl
 	signoff run signoff/maracaibo_rc.toml --early $< --out $(EARLY_OUT)
 

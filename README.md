@@ -49,8 +49,8 @@ come from `make place` at the committed RTL, with estimated placement parasitics
 - The lanes are placed as blobs, not as the horizontal stripes of the floorplan.
 - The controller is the largest unit outside the lanes (about 17,000 cells), mostly its
   32-entry outstanding-decision table; a smaller table would allow five lanes at the same size.
-- Four mutants survive within the bars (a quantizer carry bit, two history-write guards and a
-  count-booking guard). Each needs a sharper test.
+- Five mutants survive within the bars in CI's draw (a quantizer carry bit, two bits of the ratio
+  multiplier's carry-save rows, and two history-write guards). Each needs a sharper test.
 - Power, IR drop, hold, the scan-shift simulation and the four-state reset check have not been run
   on a final netlist.
 - RTL freeze has not been declared.
@@ -63,7 +63,7 @@ with pytest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan-readiness check, and `signoff run --early` on the placed database |
+| `make ci` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,mutants`, the flow through global and detailed placement with its constraint, macro and supply checks, the floorplan and scan-readiness check, and `signoff run --early` on the placed database |
 | `make bench` | the top-level bench through `signoff` |
 | `make cases` | regenerates the bench cases in `tests/cases/` from their `scenario.json` with the reference model |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement in `build/flow` |
