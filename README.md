@@ -63,7 +63,7 @@ with pytest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,mutants`, the flow through global and detailed placement with its constraint, macro and supply checks, the floorplan and scan-readiness check, and `signoff run --early` on the placed database |
+| `make ci` | the test command that CI runs (about 16 minutes on 15 cores): the model's tests, `signoff run --only lock,design,bench,mutants`, the flow through global and detailed placement with its constraint, macro and supply checks, the floorplan and scan-readiness check, and `signoff run --early` on the placed database |
 | `make bench` | the top-level bench through `signoff` |
 | `make cases` | regenerates the bench cases in `tests/cases/` from their `scenario.json` with the reference model |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement in `build/flow` |
