@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import random
 import sys
 from pathlib import Path
 
@@ -25,9 +26,85 @@ def write_hex(path, values, digits):
     write_lines(path, lines)
 
 
+# QUANTIZER STEPS
+# Each step is a one-row frame of one CTU whose coefficients sit exactly on a level threshold of
+# one lane's QP, or one below it. The row target follows the steered lane's estimate, so that
+# lane is chosen and its estimate leaves in the decision.
+
+def threshold_magnitudes(qp, log2_size, deadzone):
+    """Smallest magnitude that quantizes to each level k >= 1, up to 32768."""
+    qbits = 21 + qp // 6 - log2_size
+    scale = rc_model.SCALE[qp % 6]
+    rounding = deadzone << (qbits - 9)
+    values = []
+    level = 1
+    while True:
+        magnitude = max(-(-((level << qbits) - rounding) // scale), 0)
+        if magnitude > 32768:
+            return values
+        values.append(magnitude)
+        level += 1
+
+
+def step_blocks(rng, ctu, qps, deadzone):
+    blocks = []
+    for index, (comp, log2_size, block) in enumerate(ctu):
+        qp = qps[index % len(qps)]
+        steps = threshold_magnitudes(qp, log2_size, deadzone)
+        n = 1 << log2_size
+        for _ in range(min(8, n * n // 2)):
+            magnitude = rng.choice(steps) - rng.randint(0, 1)
+            coefficient = min(magnitude, 32767) if rng.random() < 0.5 else -magnitude
+            block[rng.randrange(n)][rng.randrange(n)] = coefficient
+        blocks.append((comp, log2_size, block))
+    return blocks
+
+
+def run_steps(scenario):
+    seed = scenario.get("seed", 1)
+    ring = rc_model.scenario_ring(scenario)
+    if any(frame for frame, _, _ in ring):
+        raise ValueError("a step scenario takes its ring writes before the first frame")
+    registers = dict(rc_model.REGISTER_RESET)
+    for _, addr, data in ring:
+        if addr in rc_model.WRITABLE:
+            registers[addr] = data & rc_model.WRITABLE[addr]
+    config = rc_model.RateController.config_from(registers)
+
+    commands = []
+    beats = []
+    for index, step in enumerate(scenario["steps"]):
+        rng = random.Random("%s-step-%d" % (seed, index))
+        qps = rc_model.lane_qps(step["base_qp"])
+        shape = rc_model.generate_ctu(rng, step["mix"], 0)
+        ctu = step_blocks(rng, shape, qps, config["deadzone"])
+        estimates = rc_model.lane_row_estimates([(log2_size, block) for _, log2_size, block in ctu],
+                                                step["base_qp"], config["deadzone"],
+                                                config["weights"])
+        commands.append(rc_model.encode_command(estimates[step["steer"]] >> 4, 3, 0,
+                                                step["base_qp"], 1, 0))
+        beats.extend(rc_model.ctu_beats(ctu, True))
+
+    policy = rc_model.CountPolicy(scenario)
+    lag = int(scenario.get("lag", 0))
+
+    def count_fn(index, word, estimate):
+        return policy.count(rc_model.decode_decision(word)["row"], estimate, False)
+
+    result = rc_model.run_model(commands, beats, ring, lag, count_fn)
+    result["commands"] = commands
+    result["beats"] = beats
+    result["ring"] = ring
+    result["lag"] = lag
+    return result
+
+
 def make_case(folder):
     scenario = json.loads((folder / "scenario.json").read_text())
-    result = rc_model.run_scenario(scenario)
+    if "steps" in scenario:
+        result = run_steps(scenario)
+    else:
+        result = rc_model.run_scenario(scenario)
     lanes = [estimate for row in result["lanes"] for estimate in row]
     ring = result["ring"]
 

@@ -41,6 +41,7 @@ module maracaibo_rc_tb;
   localparam integer READY_LOW = 1;
   localparam integer READY_RANDOM = 2;
   localparam integer READY_WITH_COUNT = 3;
+  localparam integer READY_AROUND_WRITE = 4;
 
   localparam integer COMMAND_EARLY = 0;
   localparam integer COMMAND_LAST_ROW = 1;
@@ -195,6 +196,9 @@ module maracaibo_rc_tb;
 
   integer ready_mode = READY_HIGH;
   integer ready_gap = 0;
+  integer write_gap = 0;                        // cycles from an early count to the held decision
+  integer write_gap_index = 0;
+  integer early_count_cycle = 0;
 
   // MONITOR STATE
   integer cycle = 0;
@@ -400,8 +404,23 @@ module maracaibo_rc_tb;
     endcase
   endfunction
 
+  // Row 0 of a frame that follows another, with row 1 in the same frame. While its decision is held,
+  // row 1's sums wait, so the decision's transfer fixes the cycle in which they are taken.
+  function automatic bit boundary_decision();
+    return ready_mode == READY_AROUND_WRITE && m_dec_valid && decision_index > 0 &&
+           decision_index + 1 < decision_total && decision_mem[decision_index][37:30] == 8'd0 &&
+           decision_mem[decision_index + 1][37:30] == 8'd1;
+  endfunction
+
+  function automatic bit next_sums_waiting();
+    return rows_ended >= decision_index + 2 && cycle >= row_end_cycle[decision_index + 1] + 200;
+  endfunction
+
+  // The count of the previous frame's last row goes out while row 0's decision is held. It is booked
+  // after that decision and before row 1's, as the model books it with a lag of one row.
   function automatic bit count_due(input integer index);
-    return decision_index > index + count_lag || decision_index >= decision_total;
+    return decision_index > index + count_lag || decision_index >= decision_total ||
+           (boundary_decision() && next_sums_waiting() && index + 1 == decision_index);
   endfunction
 
   function automatic [31:0] count_word(input integer index);
@@ -503,6 +522,14 @@ module maracaibo_rc_tb;
         end else begin
           m_dec_ready = 1'b0;
         end
+      end
+      READY_AROUND_WRITE: begin
+        if (!boundary_decision())
+          m_dec_ready = 1'b1;
+        else if (count_index < decision_index)
+          m_dec_ready = 1'b0;
+        else
+          m_dec_ready = cycle + 1 - early_count_cycle >= write_gap;
       end
       default:
         m_dec_ready = 1'b1;
@@ -689,6 +716,10 @@ module maracaibo_rc_tb;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("decision %0d came %0d cycles after its row's last beat", decision_index, latency));
     end
+    if (ready_mode == READY_AROUND_WRITE && decision_index > 0 && decision_mem[decision_index][37:30] == 8'd0) begin
+      write_gap_index = write_gap_index + 1;
+      write_gap = 14 + (write_gap_index >> 1) % 8;
+    end
     decision_index = decision_index + 1;
     last_decision_cycle = cycle;
     junk_due = junk_after_decision;
@@ -704,6 +735,7 @@ module maracaibo_rc_tb;
         status_dropped = status_dropped + 1;
     end else begin
       count_index = count_index + 1;
+      early_count_cycle = cycle;
     end
   endfunction
 
@@ -893,12 +925,13 @@ module maracaibo_rc_tb;
   endtask
 
   // Writes for frame k go out once frame k-1 has started, as late as its last CTU, and frame k's
-  // command is held back until they have had time to cross.
+  // command is held back until they have had time to cross. Frame k-1 starts only when its held
+  // first beat is released, which a short frame k-2 can delay past the beat's transfer.
   task automatic frame_writer();
     integer serial;
     serial = case_serial;
     for (int frame = 1; frame <= last_write_frame; frame++) begin
-      while (!(frames_started >= frame && !ring_busy &&
+      while (!(frames_started >= frame && (frames_started > frame || frame_released) && !ring_busy &&
                (!track_frame || (row_in_frame == frame_rows - 1 && ctu_in_row == frame_width - 1)))) begin
         @(posedge clk);
         if (serial != case_serial)
@@ -1072,7 +1105,7 @@ module maracaibo_rc_tb;
       "rate4k30": return 250_000.0;
       "backpressure": return 100_000.0;
       "frames": return 150_000.0;
-      "history": return 500_000.0;
+      "history": return 900_000.0;
       "drain": return 80_000.0;
       "reset_sweep": return 900_000.0;
       default: return 60_000.0;
@@ -1157,6 +1190,12 @@ module maracaibo_rc_tb;
     fresh_start();
     load_case("frames_heavy");
     play_case();
+
+    // Coefficients on the level thresholds of each lane's QP, with the row target following one
+    // lane so that its estimate is the one issued
+    fresh_start();
+    load_case("quant_steps");
+    play_case();
   endtask
 
   task automatic run_history();
@@ -1174,6 +1213,25 @@ module maracaibo_rc_tb;
     fresh_start();
     load_case("history_switch");
     command_mode = COMMAND_STAGGER;
+    play_case();
+
+    // The previous frame's last count is booked so that its ratio write meets the read of row 1
+    // of the next frame in the same bank, at one of several distances
+    fresh_start();
+    load_case("history_hold");
+    command_mode = COMMAND_EARLY;
+    check_stalls = 1'b0;
+    ready_mode = READY_AROUND_WRITE;
+    write_gap_index = 0;
+    write_gap = 14;
+    play_case();
+    ready_mode = READY_HIGH;
+
+    // All-zero rows whose estimate follows w_blk, against ratios from the previous frame's counts:
+    // ratios of 3.0 and above, and products whose rounding carries
+    fresh_start();
+    load_case("history_ratio");
+    check_stalls = 1'b1;
     play_case();
   endtask
 
@@ -1590,6 +1648,29 @@ module maracaibo_rc_tb;
     expect_flip = 40'd0;
   endtask
 
+  // More than 255 discarded beats and dropped counts, between frames
+  task automatic saturate_counters();
+    for (int i = 0; i < TAIL_DEPTH; i++)
+      tail_mem[i] = {1'b0, 8'h01, $urandom};
+    for (int i = 0; i < 260; i++)
+      push_junk();
+    traffic_on();
+    for (int round = 0; round < 3; round++) begin
+      tail_index = 0;
+      tail_total = TAIL_DEPTH;
+      while (tail_index < tail_total)
+        @(posedge clk);
+    end
+    while (junk_queue.size() > 0)
+      @(posedge clk);
+    traffic_off();
+    if (status_discarded != 255 || status_dropped != 255)
+      fail($sformatf("the bench counted %0d discarded beats and %0d dropped counts", status_discarded,
+                     status_dropped));
+    ring_idle(SETTLE_RING_CYCLES);
+    check_status(expected_fullness);
+  endtask
+
   task automatic run_counts();
     load_case("counts");
     if (count_lag < 1)
@@ -1597,6 +1678,9 @@ module maracaibo_rc_tb;
     ready_mode = READY_WITH_COUNT;
     junk_after_decision = 1'b1;
     play_case();
+    ready_mode = READY_HIGH;
+    junk_after_decision = 1'b0;
+    saturate_counters();
   endtask
 
   // SEQUENCE

@@ -4,6 +4,7 @@ from pathlib import Path
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+import make_cases  # noqa: E402
 import rc_model as m  # noqa: E402
 
 
@@ -314,3 +315,32 @@ def test_lag_protocol_books_every_count():
     assert result["controller"].dropped_counts == 0
     assert not result["controller"].outstanding
     assert m.run_scenario(scenario)["decisions"] == result["decisions"]
+
+
+# CASE GENERATORS
+
+@pytest.mark.parametrize("qp", [0, 14, 27, 45, 50, 51])
+@pytest.mark.parametrize("log2_size", [2, 3, 4, 5])
+def test_threshold_magnitudes(qp, log2_size):
+    steps = make_cases.threshold_magnitudes(qp, log2_size, 171)
+    assert steps and steps[-1] <= 32768
+    for level, magnitude in enumerate(steps, 1):
+        assert m.quantize(magnitude, qp, log2_size, 171) == level
+        assert m.quantize(magnitude - 1, qp, log2_size, 171) == level - 1
+    assert m.quantize(32768, qp, log2_size, 171) == len(steps)
+
+
+def test_steps_choose_the_steered_lane():
+    scenario = {"seed": 5, "lag": 1,
+                "ring": [{"addr": "BUFFER_SIZE", "data": 1000000}, {"addr": "TARGET_LEVEL", "data": 0},
+                         {"addr": "GAIN", "data": 15}],
+                "steps": [{"base_qp": 30, "mix": "all4", "steer": lane} for lane in range(4)]}
+    result = make_cases.run_steps(scenario)
+    offsets = [m.decode_decision(word)["offset"] for word in result["decisions"]]
+    assert offsets == [-1, 0, 1, 2]
+
+
+def test_zero_row_estimate_follows_block_weight():
+    blocks = [(5, [[0] * 32 for _ in range(32)])] + [(4, [[0] * 16 for _ in range(16)])] * 2
+    weights = 0xFB10100C << 32 | 0x10101018
+    assert m.lane_row_estimates(blocks, 30, 171, weights) == [3 * 0xFB] * 4
