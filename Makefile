@@ -48,9 +48,18 @@ $(STAMPS)/%.md5: FORCE
 
 FORCE:
 
-# The flow's settings as ORFS resolves them, read by every own stage
+# The flow's settings as ORFS resolves them, read by every own stage. Each stage is stamped with a copy that leaves
+# out the later stages' settings, so that tuning the tree or the router never reruns placement.
 $(OBJECTS)/vars.sh: flow/config.mk flow/settings.mk
 	$(ORFS) vars
+
+LATER_THAN_early = CTS_|HOLD_|ROUTE_|DRT_|ECO_
+LATER_THAN_cts = ROUTE_|DRT_|ECO_
+LATER_THAN_route = ECO_
+
+$(OBJECTS)/vars_%.sh: $(OBJECTS)/vars.sh
+	@new=$@.$$$$.new; grep -v -E '^export ($(LATER_THAN_$*))' $< > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # SYNTHESIS
 $(STAMPS)/synth.md5: $(RTL_FILES) flow/config.mk constraints/func.sdc
@@ -62,7 +71,7 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.md5
 	$(ORFS) $(RESULTS)/1_2_yosys.v
 
 # FLOORPLAN
-$(STAMPS)/floorplan.md5: $(RESULTS)/1_2_yosys.v flow/libraries.tcl flow/floorplan.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+$(STAMPS)/floorplan.md5: $(RESULTS)/1_2_yosys.v flow/libraries.tcl flow/floorplan.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -71,7 +80,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
 # POWER GRID
-$(STAMPS)/pdn.md5: $(RESULTS)/2_floorplan.odb flow/pdn.tcl $(OBJECTS)/vars.sh
+$(STAMPS)/pdn.md5: $(RESULTS)/2_floorplan.odb flow/pdn.tcl $(OBJECTS)/vars_early.sh
 
 pdn: $(RESULTS)/2_pdn.odb
 
@@ -79,14 +88,14 @@ $(RESULTS)/2_pdn.odb: $(STAMPS)/pdn.md5
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
 
 # PLACEMENT
-$(STAMPS)/global_place.md5: $(RESULTS)/2_pdn.odb flow/libraries.tcl flow/global_place.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+$(STAMPS)/global_place.md5: $(RESULTS)/2_pdn.odb flow/libraries.tcl flow/global_place.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
 
 global_place: $(RESULTS)/3_1_global_place.odb
 
 $(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.md5
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
-$(STAMPS)/place.md5: $(RESULTS)/3_1_global_place.odb flow/libraries.tcl flow/place.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+$(STAMPS)/place.md5: $(RESULTS)/3_1_global_place.odb flow/libraries.tcl flow/place.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
 
 place: $(RESULTS)/3_place.odb
 
@@ -139,13 +148,13 @@ model_test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
-# CI: the bench with its mutants, the model's own tests, and the flow through global placement
+# CI: the bench with its coverage and mutants, the model's own tests, and the flow through detailed placement
 ci: model_test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
 	$(MAKE) flow_ci
 
 # SCAN
-$(STAMPS)/scan.md5: $(RESULTS)/3_place.odb flow/libraries.tcl flow/scan_stitch.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+$(STAMPS)/scan.md5: $(RESULTS)/3_place.odb flow/libraries.tcl flow/scan_stitch.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
 
 .PHONY: scan scan_sim reset_xcheck clock_report cell_shares
 
@@ -156,18 +165,78 @@ $(RESULTS)/3_scan.odb: $(STAMPS)/scan.md5
 
 $(RESULTS)/3_scan.v $(RESULTS)/3_scan_chains.txt: $(RESULTS)/3_scan.odb
 
+# CLOCK TREE
+$(STAMPS)/cts.md5: $(RESULTS)/3_scan.odb flow/libraries.tcl flow/cts.tcl constraints/func.sdc $(OBJECTS)/vars_cts.sh
+
+.PHONY: cts
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# ROUTING
+$(STAMPS)/grt.md5: $(RESULTS)/4_cts.odb flow/libraries.tcl flow/global_route.tcl constraints/func.sdc $(OBJECTS)/vars_route.sh
+$(STAMPS)/route.md5: $(RESULTS)/5_1_grt.odb flow/libraries.tcl flow/detail_route.tcl $(OBJECTS)/vars_route.sh
+$(STAMPS)/eco.md5: $(RESULTS)/5_2_route.odb flow/libraries.tcl flow/eco.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+$(STAMPS)/final.md5: $(RESULTS)/5_3_eco.odb flow/libraries.tcl flow/final.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+
+.PHONY: grt route eco final gds
+
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_3_eco.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.md5
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.md5
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# The ECO repairs what extraction of the routed database shows, and reroutes only the nets that it touched.
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.md5
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.md5
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
+
+$(STAMPS)/gds.md5: $(RESULTS)/6_final.def $(OBJECTS)/vars.sh
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.md5
+	$(ORFS) do-gds
+
+# SIGN-OFF
+# The whole sign-off, in both modes, on the final database, then the project's own checks. Each own check keeps
+# going after a miss, so that one report shows every miss.
+SIGNOFF_OUT = $(SIGNOFF_DIR)/maracaibo_rc
+
+.PHONY: signoff signoff_run own_checks
+
+signoff: signoff_run own_checks
+
+signoff_run: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
 # OWN CHECKS
-# Each is phony, so that a failing check keeps its report.
-scan_sim: $(RESULTS)/3_scan.v $(RESULTS)/3_scan_chains.txt $(OBJECTS)/vars.sh
-	source $(OBJECTS)/vars.sh && python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/3_scan.v \
+# Each is phony, so that a failing check keeps its report. SCAN_NETLIST and XCHECK_NETLIST can point at an earlier
+# netlist while the layout is not finished.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+XCHECK_NETLIST ?= $(RESULTS)/6_final.v
+
+scan_sim: $(SCAN_NETLIST) $(RESULTS)/3_scan_chains.txt $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
 	  --chains $(RESULTS)/3_scan_chains.txt --work $(FLOW_DIR)/scan_sim
 
-reset_xcheck: $(RESULTS)/1_2_yosys.v $(OBJECTS)/vars.sh
-	source $(OBJECTS)/vars.sh && python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v \
+reset_xcheck: $(XCHECK_NETLIST) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && python3 scripts/reset_xcheck.py --netlist $(XCHECK_NETLIST) \
 	  --work $(FLOW_DIR)/reset_xcheck
 
 CLOCK_DB ?= $(RESULTS)/6_final.odb
-CLOCK_SPEF ?= SPEF_SLOW=$(RESULTS)/6_final_slow.spef SPEF_FAST=$(RESULTS)/6_final_fast.spef
+CLOCK_SPEF ?= SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef
 
 clock_report: $(CLOCK_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && $(CLOCK_SPEF) CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(REPORTS)/clock.rpt \
@@ -176,3 +245,11 @@ clock_report: $(CLOCK_DB) $(OBJECTS)/vars.sh
 cell_shares: $(CLOCK_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && SHARES_DB=$(CLOCK_DB) SHARES_REPORT=$(REPORTS)/cell_shares.rpt \
 	  openroad -no_init -no_splash -exit scripts/cell_shares.tcl
+
+# Every own check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS = scan_sim reset_xcheck clock_report cell_shares
+
+own_checks: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
