@@ -246,8 +246,17 @@ cell_shares: $(CLOCK_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && SHARES_DB=$(CLOCK_DB) SHARES_REPORT=$(REPORTS)/cell_shares.rpt \
 	  openroad -no_init -no_splash -exit scripts/cell_shares.tcl
 
+.PHONY: power_ratio
+
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_SPEF ?= $(RESULTS)/6_final.spef
+
+power_ratio: $(POWER_NETLIST) $(POWER_SPEF) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+	  --sdc constraints/func.sdc --work $(FLOW_DIR)/power_ratio --report $(REPORTS)/power_ratio.rpt
+
 # Every own check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS = scan_sim reset_xcheck clock_report cell_shares
+OWN_CHECKS = scan_sim reset_xcheck clock_report cell_shares power_ratio
 
 own_checks: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 	@failed=""; for check in $(OWN_CHECKS); do \

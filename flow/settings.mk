@@ -37,4 +37,4 @@ export ROUTE_ADJUSTMENT_M2 = 0.4
 export DRT_END_ITERATION = 64
 
 # ECO
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 10

@@ -67,6 +67,9 @@ with pytest.
 | `make bench` | the top-level bench through `signoff` |
 | `make cases` | regenerates the bench cases in `tests/cases/` from their `scenario.json` with the reference model |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement in `build/flow` |
+| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | scan stitching, clock tree with timing repair, global route with repair and fill, detailed route, the ECO on the routed and extracted database, the final database with its DEF, netlist and SPEF, and the GDS |
+| `make signoff` | everything above from the committed files, then `signoff run signoff/maracaibo_rc.toml` with every check in both modes, then the project's own checks |
+| `make own_checks` | the own checks on the final database: scan shift, four-state reset, clock insertion, skew and slew, gated-flop and SLVT shares, and the power ratios |
 | `make check_floorplan`, `make early`, `make image` | floorplan rules, early sign-off and the layout picture on the placed database |
 
 `build/` is a plain folder or a link to a cache folder; every result is rebuilt from the committed
