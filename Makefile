@@ -53,12 +53,15 @@ FORCE:
 $(OBJECTS)/vars.sh: flow/config.mk flow/settings.mk
 	$(ORFS) vars
 
-LATER_THAN_early = CTS_|HOLD_|ROUTE_|DRT_|ECO_
-LATER_THAN_cts = ROUTE_|DRT_|ECO_
-LATER_THAN_route = ECO_
+# The thread count changes no result, so it is left out of every copy.
+NEVER_STAMPED = THREADS=|NUM_CORES=|OPENROAD_ARGS=
+LATER_THAN_early = |CTS_|HOLD_|ROUTE_|DRT_|ECO_
+LATER_THAN_cts = |ROUTE_|DRT_|ECO_
+LATER_THAN_route = |ECO_
+LATER_THAN_final =
 
 $(OBJECTS)/vars_%.sh: $(OBJECTS)/vars.sh
-	@new=$@.$$$$.new; grep -v -E '^export ($(LATER_THAN_$*))' $< > $$new; \
+	@new=$@.$$$$.new; grep -v -E '^export ($(NEVER_STAMPED)$(LATER_THAN_$*))' $< > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # SYNTHESIS
@@ -178,8 +181,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5
 # ROUTING
 $(STAMPS)/grt.md5: $(RESULTS)/4_cts.odb flow/libraries.tcl flow/global_route.tcl constraints/func.sdc $(OBJECTS)/vars_route.sh
 $(STAMPS)/route.md5: $(RESULTS)/5_1_grt.odb flow/libraries.tcl flow/detail_route.tcl $(OBJECTS)/vars_route.sh
-$(STAMPS)/eco.md5: $(RESULTS)/5_2_route.odb flow/libraries.tcl flow/eco.tcl constraints/func.sdc $(OBJECTS)/vars.sh
-$(STAMPS)/final.md5: $(RESULTS)/5_3_eco.odb flow/libraries.tcl flow/final.tcl constraints/func.sdc $(OBJECTS)/vars.sh
+$(STAMPS)/eco.md5: $(RESULTS)/5_2_route.odb flow/libraries.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
+$(STAMPS)/final.md5: $(RESULTS)/5_3_eco.odb flow/libraries.tcl flow/final.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
 
 .PHONY: grt route eco final gds
 
@@ -197,6 +200,8 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.md5
 
 # The ECO repairs what extraction of the routed database shows, and reroutes only the nets that it touched.
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.md5
+	EXTRACT_DB=$(RESULTS)/5_2_route.odb EXTRACT_SPEF=$(RESULTS)/5_3_eco_before.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.md5
@@ -204,7 +209,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.md5
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 
-$(STAMPS)/gds.md5: $(RESULTS)/6_final.def $(OBJECTS)/vars.sh
+$(STAMPS)/gds.md5: $(RESULTS)/6_final.def $(OBJECTS)/vars_final.sh
 
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.md5
 	$(ORFS) do-gds
@@ -214,12 +219,17 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.md5
 # going after a miss, so that one report shows every miss.
 SIGNOFF_OUT = $(SIGNOFF_DIR)/maracaibo_rc
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff_run own_checks
 
-signoff: signoff_run own_checks
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+	@status=0; $(MAKE) --no-print-directory signoff_run || status=1; \
+	  $(MAKE) --no-print-directory own_checks || status=1; exit $$status
 
 signoff_run: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # OWN CHECKS
 # Each is phony, so that a failing check keeps its report. SCAN_NETLIST and XCHECK_NETLIST can point at an earlier

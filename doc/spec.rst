@@ -776,10 +776,12 @@ been accepted, with the lag L fixed per case.
    * - ``frames``
      - Gapless frames that change base QP (0, 1, 49, 50, 51), width, height and weights, the next
        command offered in the last row, a ring write near the frame start, size changes with late
-       counts.
+       counts, and coefficients placed on each lane's level thresholds and one below them.
    * - ``history``
      - First frame, 34 to 68 and 68 to 34 rows, one-row frames with late counts, a zero row
-       followed by a busy one, counts 20 rows late.
+       followed by a busy one, counts 20 rows late, ratios of 3.0 and above at lag 1 from rows of
+       zeros under a changing block weight, and a history write in the same cycle as the next
+       frame's read of that bank.
    * - ``drain``
      - A 32x32 CTU followed by last CTUs of 4x4, 8x8 and 16x16 blocks, and alternating 32x32 and
        all-4x4 CTUs, at full load.
@@ -793,7 +795,7 @@ been accepted, with the lag L fixed per case.
        every core cycle of a configuration transfer.
    * - ``counts``
      - Unmatched and stale counts, counts in the same cycle as a decision, a count in the first
-       cycle after reset.
+       cycle after reset, and both ``COUNTERS`` fields held at 255.
 
 Every run prints the worst decision latency. Our own scripts cover what the ``signoff`` command
 does not measure: clock insertion and skew, the gated-flop and SLVT shares, idle and 4K30 power

@@ -50,6 +50,42 @@ proc split_sinks {sinks limit} {
   return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
 }
 
+proc add_clones {gate groups tag} {
+  global block register_gate
+  set gated_net [[$gate findITerm GCLK] getNet]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set clone [odb::dbInst_create $block $register_gate "[$gate getName]_$tag$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_$tag$index"]
+    [$clone findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    set group [lindex $groups $index]
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+  }
+  return [expr {[llength $groups] - 1}]
+}
+
+proc gated_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -76,29 +112,7 @@ foreach gate $gates {
   }
   $gate swapMaster $register_gate
 
-  set groups [split_sinks $sinks $gate_fanout]
-  for {set index 1} {$index < [llength $groups]} {incr index} {
-    set name "[$gate getName]_clone$index"
-    set clone [odb::dbInst_create $block $register_gate $name]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
-    [$clone findITerm GCLK] connect $net
-    set x 0
-    set y 0
-    set group [lindex $groups $index]
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
+  incr clones [add_clones $gate [split_sinks $sinks $gate_fanout] clone]
 }
 puts "Clock gates: [llength $gates], clones added: $clones"
 detailed_placement
@@ -281,6 +295,32 @@ set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+detailed_placement
+estimate_parasitics -placement
+
+# SLOW GATED BRANCHES
+# A gate whose registers see more than CTS_GATE_SLEW at SS with estimated wires is split in two, the new half on
+# the same leaf. The outstanding table's estimate gates spread 16 registers over 25 to 35 um and gave 72 ps at
+# typical (limit 60) after routing, where the estimate read about 5 ps above the routed slew at SS.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [gated_sinks $inst]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set worst 0
+  foreach iterm $sinks {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > $::env(CTS_GATE_SLEW)} {
+    incr split [add_clones $inst [split_sinks $sinks [expr {([llength $sinks] + 1) / 2}]] split]
+  }
+}
+puts "Gates split for slew: $split"
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

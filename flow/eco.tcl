@@ -14,11 +14,9 @@ set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 
 set block [ord::get_db_block]
 
-# EXTRACTION
-# The kit has one set of extraction rules, so both corners read the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS)/5_3_eco_before.spef
+# PARASITICS
+# Extracted in the make rule's own session, which keeps the router's patches in this one. The kit has one set of
+# extraction rules, so both corners read the same parasitics.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS)/5_3_eco_before.spef
 }

@@ -1,0 +1,71 @@
+r07: first full pass to GDS
+===========================
+
+The design of r05 went through scan stitching, the tree of r06, global and detailed routing, the ECO
+stage, the final database and the GDS in one ``make gds`` on 8 threads (tree 12 minutes, global
+route 10, detailed route 45, ECO, final and GDS 5). Then ``signoff run`` with every check in both
+modes and ``make own_checks`` ran on the result. We call this run A.
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report: Total 2788452 421877 15.13%  0 / 0 / 0
+   Completing 100% with 0 violations.                         (detailed route, 4th iteration)
+   ECO start: worst setup 27.2 ps, worst hold 5.1 ps
+   ECO: no setup or hold miss, nothing to change
+
+Sign-off passed setup and hold in both modes at every corner (setup +27.2 ps at SS, hold +5.1 ps at
+FF), electrical, IR drop (2.43%), power, the gate-level bench, equivalence, coverage and mutants.
+It failed four things of its own:
+
+- ``routing`` and ``drc``: 20,917 router markers (Min_Area on M2 to M4, corner spacing) and 11
+  shapes missing from the GDS. The note said why: "no wire has a patch: extract_parasitics drops
+  them". The ECO stage extracted parasitics in its own session and then wrote the database.
+  Extraction now runs in a session of its own (``flow/extract.tcl``) ahead of the ECO.
+- ``clocks``: clock-pin slew at typical of 71.7 ps against 60 ps, on 281 of 8,067 pins. All of them
+  sat behind the outstanding table's estimate gates, 16 registers each spread over 25 to 35 um
+  (86 to 91 ps at SS after routing). The tree stage now splits a gate in two when its registers see
+  more than 70 ps at SS with estimated wires, which it read about 5 ps above the routed slew.
+- ``structure`` and ``crossings``: three unread TUSER bits and the configuration crossings had no
+  entries. Both are now listed with their reasons, and a run of the two checks on the same database
+  passed them.
+
+The own checks on run A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - limit
+   * - clock insertion at SS (routed, SPEF)
+     - 290.3 ps
+     - 350 ps
+   * - clock skew at SS / FF
+     - 73.8 / 46.6 ps
+     - 80 ps
+   * - flops behind a clock gate
+     - 98.21%
+     - at least 92%
+   * - SLVT cells
+     - 0%
+     - at most 32%
+   * - scan shift, four chains
+     - pass
+     -
+   * - four-state reset check
+     - pass
+     -
+   * - idle / full-load standard-cell power
+     - 29.5% (1.986 / 6.743 mW)
+     - 15%
+   * - 4K30 / full-load standard-cell power
+     - 41.5% (2.797 / 6.743 mW)
+     - 35%
+
+The power ratios miss. In the idle run the clock group is 1.386 of 1.986 mW: the 80 clock
+buffers take 1.03 mW, 0.77 mW of it in switching their nets (about 1.8 pF of wire and clock-gate
+pins), and the 636 clock gates another 0.36 mW. Leakage at SS and 100 C adds 0.48 mW. The gates
+stop the registers but not the tree above them, so idle power cannot fall below about 1.9 mW with
+this clock structure. A clock gate at the root of the core tree, closed while no row is in flight
+and no transfer is pending, would stop the buffers and gate pins as well. That is an RTL change,
+and it is the open reason for one after the freeze.
