@@ -123,13 +123,14 @@ flow_ci: $(RESULTS)/3_place.odb $(OBJECTS)/vars.sh
 	signoff run signoff/maracaibo_rc.toml --early $< --out $(EARLY_OUT)
 
 # LAYOUT PICTURE
+IMAGE_DB ?= $(RESULTS)/3_place.odb
 IMAGE ?= $(FLOW_DIR)/placed.png
 
-image: $(RESULTS)/3_place.odb $(OBJECTS)/vars.sh
-	source $(OBJECTS)/vars.sh && echo "write_def $(OBJECTS)/3_place.def" | \
+image: $(IMAGE_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && echo "write_def $(OBJECTS)/image.def" | \
 		openroad -no_init -no_splash -exit -db $< /dev/stdin
 	source $(OBJECTS)/vars.sh && \
-		LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" DEF_FILE=$(OBJECTS)/3_place.def IMAGE_FILE=$(IMAGE) \
+		LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" DEF_FILE=$(OBJECTS)/image.def IMAGE_FILE=$(IMAGE) \
 		klayout -zz -r flow/layout_image.py
 
 clean_flow:
@@ -200,7 +201,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.md5
 
 # The ECO repairs what extraction of the routed database shows, and reroutes only the nets that it touched.
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.md5
-	EXTRACT_DB=$(RESULTS)/5_2_route.odb EXTRACT_SPEF=$(RESULTS)/5_3_eco_before.spef \
+	export EXTRACT_DB=$(RESULTS)/5_2_route.odb EXTRACT_SPEF=$(RESULTS)/5_3_eco_before.spef && \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 

@@ -69,3 +69,59 @@ stop the registers but not the tree above them, so idle power cannot fall below 
 this clock structure. A clock gate at the root of the core tree, closed while no row is in flight
 and no transfer is pending, would stop the buffers and gate pins as well. That is an RTL change,
 and it is the open reason for one after the freeze.
+
+Run B
+-----
+
+With those changes the flow reran from the tree stage (38 gates split for slew, 3,554 hold
+buffers, detailed route 36 minutes to 0 violations), and ``make signoff SIGNOFF_FLAGS=--record``
+ran the whole sign-off and every own check.
+
+.. code-block:: text
+
+   ECO start: worst setup 25.9 ps, worst hold 5.5 ps
+   ECO: no setup or hold miss, nothing to change
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS maracaibo_rc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off figures: setup +25.9 ps at SS, hold +5.5 ps at FF, clock-pin slew 53.1 ps at typical,
+IR drop 2.42%, 0 router markers and 0 DRC violations in the sampled windows, 57,109 placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - run A
+     - run B
+     - limit
+   * - clock insertion at SS
+     - 290.3 ps
+     - 304.3 ps
+     - 350 ps
+   * - clock skew at SS / FF
+     - 73.8 / 46.6 ps
+     - 88.6 / 59.9 ps
+     - 80 ps
+   * - flops behind a gate, SLVT cells
+     - 98.21%, 0%
+     - 98.21%, 0%
+     - 92%, 32%
+   * - scan shift, four-state reset
+     - pass, pass
+     - pass, pass
+     -
+   * - idle / full load
+     - 29.5%
+     - 30.5% (2.089 / 6.847 mW)
+     - 15%
+   * - 4K30 / full load
+     - 41.5%
+     - 42.4% (2.900 / 6.847 mW)
+     - 35%
+
+Splitting gates fixed the clock-pin slew but cost skew. The slowest sink is now behind a split
+estimate gate (``u_controller/g_entry[21].u_estimate_gate/u_icg_split1``) with 212.5 ps of trunk,
+because each split adds a gate to a leaf buffer that the tree builder had already sized. Run B is
+the result of record; its skew miss and the power ratios are open.

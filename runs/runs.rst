@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row for each run that decided something. Setup figures are at SS (0.63 V, 100 C) with the
-constraints of ``constraints/func.sdc``, ideal clocks and placement parasitics; no run has a clock
-tree, routing or GDS yet, so hold, overflow and DRC are not measured.
+One row for each run that decided something. Setup is at SS (0.63 V, 100 C) and hold at FF, with the
+constraints of ``constraints/func.sdc``. Up to r05 the clocks are ideal and the parasitics estimated
+from placement; the tree and global-route rows use estimated or global-route parasitics, and the
+ECO and sign-off rows extracted parasitics with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +49,49 @@ tree, routing or GDS yet, so hold, overflow and DRC are not measured.
      - not measured
      - 53,876
      - 12,036 (with macros)
+   * - r07 run B, clock tree
+     - clock tree and repair
+     - 4
+     - +14.2
+     - 0
+     - +8.8 (estimated)
+     - not measured
+     - not measured
+     - not recorded
+     - 12,391 (59%, with macros)
+   * - r07 run B, global route
+     - global route, repair and fill
+     - 4
+     - +6.4
+     - 0
+     - +10.0
+     - 0 (15.2% usage)
+     - not measured
+     - not recorded
+     - 12,409 (59%)
+   * - r07 run B, detailed route and ECO
+     - routed and extracted
+     - 4
+     - +25.9
+     - 0
+     - +5.5
+     - 0
+     - 0 router markers
+     - not recorded
+     - 12,409 (59%)
+   * - r07 run B, sign-off
+     - GDS, ``signoff run``
+     - 4
+     - +25.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 57,109
+     - 8,120 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
-``r04_trial_clock_tree.rst`` (insertion estimate), ``r05_four_lanes.rst`` (the placed design of
-record).
+``r04_trial_clock_tree.rst`` (insertion estimate), ``r05_four_lanes.rst`` (the placed design),
+``r06_clock_tree.rst`` (the tree stage), ``r07_first_full_pass.rst`` (runs A and B to GDS and the
+whole sign-off). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for run B.
