@@ -125,3 +125,10 @@ Splitting gates fixed the clock-pin slew but cost skew. The slowest sink is now 
 estimate gate (``u_controller/g_entry[21].u_estimate_gate/u_icg_split1``) with 212.5 ps of trunk,
 because each split adds a gate to a leaf buffer that the tree builder had already sized. Run B is
 the result of record; its skew miss and the power ratios are open.
+
+A ``make signoff`` from a fresh clone of this commit's parent, with an empty build folder and 8
+threads, reproduced run B: the same database sizes at every stage, the same slack at the tree,
+global route and ECO (setup +25.9 ps, hold +5.5 ps), 0 router markers, and SIGNOFF PASS with the
+``record`` check passing all 21 figures against ``signoff.csv``. It took about 100 minutes to the
+sign-off verdict. Its own checks had passed scan shift when the session ended; the other own
+checks were not rerun there, and their figures above are run B's.
