@@ -74,3 +74,8 @@ min = 1.9
 [[goal]]
 figure = "bench_max_decision_latency_cycles"
 max = 170
+
+# OUTLINE (frozen with the RTL: 3:2 at 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 22460
