@@ -18,6 +18,7 @@ RUNS = {
     "workload": ("load_start_ns", "load_end_ns"),
 }
 FULL_LOAD = "workload"
+GROUPS = ("Clock", "Sequential", "Combinational", "Macro")
 LIMITS_PCT = {"idle": 15.0, "rate4k30": 35.0}
 MIN_ANNOTATED_PCT = 95.0
 SCOPE = "power_window/bench/dut"
@@ -211,7 +212,9 @@ def read_power(name, design, period_ns, work):
             raise CheckError(f"{name}: Macro group {kind} power {groups['Macro'][kind]:.6e} W is not the SRAMs' "
                              f"{macro_watts:.6e} W")
         cells[kind] = 1000.0 * (groups["Total"][kind] - macro_watts)
-    return {"cells": cells, "macro_mw": 1000.0 * sum(instance["total"] for instance in macros),
+    group_mw = {group: {kind: 1000.0 * groups[group][kind] for kind in ("internal", "switching", "leakage", "total")}
+                for group in GROUPS}
+    return {"cells": cells, "groups": group_mw, "macro_mw": 1000.0 * sum(instance["total"] for instance in macros),
             "macro_count": macro_count, "pins": total_pins, "annotated": annotated, "annotated_pct": annotated_pct}
 
 
@@ -249,6 +252,16 @@ def write_report(path, args, windows, results, period_ns, elapsed):
         lines.append(f"{name:<10} {f'{from_ns}-{to_ns}':>17} {round((to_ns - from_ns) / period_ns):>7} "
                      f"{cells['total']:>9.3f} {cells['internal']:>9.3f} {cells['switching']:>9.3f} "
                      f"{cells['leakage']:>9.3f} {result['macro_mw']:>8.3f} {result['annotated_pct']:>7.1f}%")
+    lines.append("")
+
+    # GROUPS
+    # The Macro group is the SRAMs alone. Their view is typical-only, so those figures are estimates.
+    lines.append(f"{'run':<10} {'group':<14} {'internal':>9} {'switching':>9} {'leakage':>9} {'total mW':>9}")
+    for name in windows:
+        for group in GROUPS:
+            power = results[name]["groups"][group]
+            lines.append(f"{name:<10} {group:<14} {power['internal']:>9.3f} {power['switching']:>9.3f} "
+                         f"{power['leakage']:>9.3f} {power['total']:>9.3f}")
     lines.append("")
 
     failures = []
