@@ -231,3 +231,63 @@ named below. Whether those runs pass is recorded in the bench results, not here.
      - The ratio is 1.0 (0x4000) whenever the stored estimate is zero, in the model and the
        RTL.
      - ``history`` (a zero row followed by a busy one)
+
+Review of the region clock gates
+================================
+
+The region gates added after the first full pass were reviewed against the requirements in the
+same way, by working cases through the revised clocking cycle by cycle. Each fault below was
+shown with a failing case and fixed in the specification before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - 4K30 rate. A block's descriptor is queued and no beat is held for about six cycles, so
+       the ingest region is closed. The lanes region opens and pops the descriptor, but the
+       read pointer sits in the ingest and never moves, so the block is read twice and counted
+       twice in the row sum. A drain release or a frame start written into the closed ingest
+       never lands, and the input stays stopped.
+     - high
+     - Every state bit sits in the region that changes it. The read pointer, head entry and
+       buffer releases move into the reader, and queue fill, queued work and buffer state are
+       compared across the boundary without a register. Stall releases and the frame-start
+       request are levels, acknowledged by the region that takes them.
+     - ``rate4k30`` with mixed block sizes: lane sums and decisions equal the model. Bench cases
+       with a drain, a frame hold and a room stall released while the ingest gate is closed.
+   * - DR-14
+     - The control region is closed with ``s_bits_ready`` high. Count A lands in the pin
+       register at edge c, the enable flop is set at c + 1 and the first gated edge is c + 2,
+       so count B, offered at c + 1, overwrites A. After ``rst_n`` the first two coefficient
+       beats collide in the same way.
+     - high
+     - Every input pin register becomes a holding register on the root clock, whose ready is a
+       register formed from its own valid bits. The coefficient link has two entries and keeps
+       one beat a cycle. A held entry opens its region, and so does a transfer at the pin.
+     - Bench cases with back-to-back counts, commands and beats in the cycle a gate closes and
+       in the first cycle after each reset: nothing lost or duplicated, equal to the model.
+   * - DR-15
+     - Enable flops placed beside their gates are clocked about 200 ps ahead of the leaves. The
+       skew over every flop reads 150 to 200 ps, and the open logic that feeds them from leaf
+       flops loses the same 200 ps.
+     - high
+     - The enable flops are ungated leaves of the root clock, balanced with the other leaves.
+       Only the wire from each flop to its gate crosses to the early clock, about 680 ps at SS.
+     - Own skew script over every flop and SRAM clock pin at SS and FF. Clock-gating setup
+       check at each region gate in sign-off timing.
+   * - DR-16
+     - Reading each block as it finishes costs about 32 cycles of lanes clock per block (wake,
+       read latency, pipeline tail, hold-off). At 4K30 the lanes stay open 26% of the time on a
+       CTU of 12 blocks and 88% on an all-4x4 CTU, against about 24% that the 35% limit allows.
+     - high
+     - The reader starts a burst at 384 queued beats, at a finished CTU or in the row's last
+       CTU, and then reads back to back until the queue is empty. The threshold is derived in
+       the specification so that the drain bound and the queue size hold.
+     - ``rate4k30`` with 8x8 and 4x4 blocks in its mix, own power script. ``workload``
+       throughput at least 1.9 and latency at most 170, ``drain`` stall at most 384 a row.

@@ -9,7 +9,9 @@ Ports
 =====
 
 Every input is captured in a register beside its pin, and every output comes straight from a
-register. No path runs combinationally from an input port to an output port. Budgets apply in
+register. The coefficient, command and count inputs are captured in holding registers on the
+root clock, whose ready outputs are registers formed from their own valid bits. No path runs
+combinationally from an input port to an output port. Budgets apply in
 ``func`` and count from the mean clock arrival at the port registers, with minimum delays of 0.
 The ports are declared in the order of the table.
 
@@ -224,8 +226,11 @@ Handshake
 
 A beat is transferred at a rising edge of ``clk`` at which both ``s_coef_tvalid`` and
 ``s_coef_tready`` are high. The source holds a beat until it is transferred and never withdraws
-it. ``s_coef_tready`` is a register and depends on no input within the cycle. A skid register
-behind the pin register takes the one beat that may arrive after the block has decided to stall.
+it. Beats enter a two-entry holding register beside the pins, from which the ingest takes one
+beat a cycle. ``s_coef_tready`` is a register that is high while the second entry will be free
+after the edge, so it depends on no input and on no state of the ingest within the cycle. When
+the ingest stops taking beats, at most two more beats are accepted, and ``s_coef_tready`` rises
+again in the cycle after the ingest takes a beat again.
 
 ``s_coef_tready`` is low in the following cases.
 
@@ -234,11 +239,12 @@ behind the pin register takes the one beat that may arrive after the block has d
   more beat are accepted, then ``s_coef_tready`` falls. The marked beat cannot be refused at the
   port, because ``s_coef_tready`` is a register and must be high to discard the beats before it,
   so it is held inside the block.
-* During a row-end drain. It can start after the last beat of any Cb block of a row's last CTU
-  and lasts until at most 134 transferred beats are still unread by the scan reader, the lanes'
-  hold registers are free and the outstanding table has room. When these already hold at that
-  beat, ``s_coef_tready`` stays high. Without backpressure on the output links the input stalls
-  at most once and for at most 384 cycles a row.
+* During a row-end drain. It can start at the last beat of any Cb block of a row's last CTU,
+  and the ingest takes no beat from the next cycle until at most 136 transferred beats will be
+  unread by the scan reader, the lanes' hold registers are free and the outstanding table has
+  room. When these already hold at that beat, the ingest does not stop. Two beats are accepted
+  after the Cb block's last beat, then ``s_coef_tready`` falls. Without backpressure on the
+  output links the input stalls at most once and for at most 384 cycles a row.
 * While the 65-entry descriptor queue is full at the last beat of a block, or while the next CTU
   buffer is still being read.
 
@@ -247,7 +253,7 @@ A beat that arrives outside a frame without ``frame_first`` is accepted and disc
 Inside a frame, ``frame_first`` is ignored and the beat is taken as data. A frame ends with the
 ``s_coef_tlast`` of its last CTU.
 
-A frame starts in the cycle in which its held first beat is taken from the skid registers. This
+A frame starts in the cycle in which its held first beat is taken from the holding register. This
 needs a pending frame command, and the previous frame's last decision must have been transferred
 (or no frame has run since the core reset). The earliest start is the cycle after the first
 beat's transfer, and the cycle after the last decision's transfer.
@@ -488,8 +494,9 @@ ignored on write.
 Writes land in shadow registers. The core copies the whole set over the crossing and applies it
 at the next frame start. A write whose byte 5 reaches the node at least 100 ns before a frame
 starts is in effect for that frame. The bound covers the rest of a handshake round in progress
-and the next copy, at most nine ``ring_clk`` and six ``clk`` cycles, including one cycle of
-synchronizer uncertainty at each crossing. The status registers are at most one round old.
+and the next copy, at most nine ``ring_clk`` and seven ``clk`` cycles, including one cycle of
+synchronizer uncertainty at each crossing and one ``clk`` cycle for the core's clock region to
+open. The status registers are at most one round old.
 
 During ``ring_rst_n`` the node ignores its input and ``ring_out_valid`` is low. After the reset
 the node takes a byte as the start of a packet only after ``ring_in_valid`` has been low for a

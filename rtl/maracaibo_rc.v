@@ -49,8 +49,51 @@ module maracaibo_rc (
     .rst   (ring_rst)
   );
 
+  // CLOCK REGIONS
+  // Each region's clock is gated at its root. A region opens two edges after
+  // its open condition rises, so every event that leaves a region is
+  // qualified with its enabled output.
+  wire ingest_open;
+  wire ingest_enabled;
+  wire ingest_clk;
+  wire lanes_open;
+  wire lanes_clk;
+  wire control_open;
+  wire control_enabled;
+  wire control_clk;
+
+  rc_region_gate u_ingest_region (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .open      (ingest_open),
+    .enabled   (ingest_enabled),
+    .gated_clk (ingest_clk)
+  );
+
+  rc_region_gate u_lanes_region (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .open      (lanes_open),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .enabled   (),            // the lanes drive no event into another region
+    /* verilator lint_on PINCONNECTEMPTY */
+    .gated_clk (lanes_clk)
+  );
+
+  rc_region_gate u_control_region (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .open      (control_open),
+    .enabled   (control_enabled),
+    .gated_clk (control_clk)
+  );
+
   // CONFIGURATION
   wire         frame_start;
+  wire         cdc_open;
   wire [132:0] shadow_config;
   wire [63:0]  ring_status;
   wire [63:0]  core_status;
@@ -77,6 +120,9 @@ module maracaibo_rc (
 
   rc_config_cdc u_config_cdc (
     .clk             (clk),
+    .region_clk      (control_clk),
+    .region_enabled  (control_enabled),
+    .region_open     (cdc_open),
     .rst             (rst),
     .ring_clk        (ring_clk),
     .ring_rst        (ring_rst),
@@ -93,6 +139,9 @@ module maracaibo_rc (
   );
 
   // FRAME COMMANDS
+  wire        frame_begin;
+  wire        frame_request;
+  wire        frame_cmd_open;
   wire        cmd_pending;
   wire [6:0]  width_m1_pending;
   wire [9:0]  height8_m1_pending;
@@ -107,12 +156,17 @@ module maracaibo_rc (
 
   rc_frame_cmd u_frame_cmd (
     .clk                (clk),
+    .region_clk         (control_clk),
+    .region_enabled     (control_enabled),
+    .region_open        (frame_cmd_open),
     .rst                (rst),
     .scan_en            (scan_en),
     .s_cmd_valid        (s_cmd_valid),
     .s_cmd_ready        (s_cmd_ready),
     .s_cmd_data         (s_cmd_data),
     .config_valid       (config_valid),
+    .frame_begin        (frame_begin),
+    .frame_request      (frame_request),
     .frame_start        (frame_start),
     .cmd_pending        (cmd_pending),
     .width_m1_pending   (width_m1_pending),
@@ -137,16 +191,22 @@ module maracaibo_rc (
   wire [63:0] wr_data;
   wire        wr_next;
   wire        wr_next_buffer;
-  wire        desc_valid;
-  wire        desc_ready;
-  wire [20:0] desc;
+  wire [11:0] queue_entry;
+  wire [6:0]  write_pointer;
+  wire [7:0]  pushed_work;
+  wire [1:0]  pushed_ctus;
+  wire        row_last_ctu;
+  wire [6:0]  read_pointer;
+  wire [7:0]  popped_work;
   wire [10:0] reader_work;
-  wire        ctu_done;
-  wire        ctu_done_buffer;
+  wire [1:0]  buffer_releases;
   wire [7:0]  discarded_beats;
 
   rc_ingest u_ingest (
     .clk                (clk),
+    .region_clk         (ingest_clk),
+    .region_enabled     (ingest_enabled),
+    .region_open        (ingest_open),
     .rst                (rst),
     .scan_en            (scan_en),
     .s_coef_tvalid      (s_coef_tvalid),
@@ -158,7 +218,8 @@ module maracaibo_rc (
     .width_m1_pending   (width_m1_pending),
     .height8_m1_pending (height8_m1_pending),
     .frame_done         (frame_done),
-    .frame_start        (frame_start),
+    .frame_begin        (frame_begin),
+    .frame_request      (frame_request),
     .room               (room),
     .wr_en              (wr_en),
     .wr_buffer          (wr_buffer),
@@ -167,12 +228,15 @@ module maracaibo_rc (
     .wr_data            (wr_data),
     .wr_next            (wr_next),
     .wr_next_buffer     (wr_next_buffer),
-    .desc_valid         (desc_valid),
-    .desc_ready         (desc_ready),
-    .desc               (desc),
+    .queue_entry        (queue_entry),
+    .write_pointer      (write_pointer),
+    .pushed_work        (pushed_work),
+    .pushed_ctus        (pushed_ctus),
+    .row_last_ctu       (row_last_ctu),
+    .read_pointer       (read_pointer),
+    .popped_work        (popped_work),
     .reader_work        (reader_work),
-    .ctu_done           (ctu_done),
-    .ctu_done_buffer    (ctu_done_buffer),
+    .buffer_releases    (buffer_releases),
     .discarded_beats    (discarded_beats)
   );
 
@@ -183,44 +247,52 @@ module maracaibo_rc (
   wire [127:0] rd_data_b;
 
   rc_ctu_buffer u_buffer_a (
-    .clk     (clk),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .wr_en   (wr_en & ~wr_buffer),
-    .wr_bank (wr_bank),
-    .wr_addr (wr_addr),
-    .wr_data (wr_data),
-    .rd_en   (rd_en_a),
-    .rd_addr (rd_addr),
-    .rd_data (rd_data_a)
+    .clk      (clk),
+    .read_clk (lanes_clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .wr_en    (wr_en & ~wr_buffer),
+    .wr_bank  (wr_bank),
+    .wr_addr  (wr_addr),
+    .wr_data  (wr_data),
+    .rd_en    (rd_en_a),
+    .rd_addr  (rd_addr),
+    .rd_data  (rd_data_a)
   );
 
   rc_ctu_buffer u_buffer_b (
-    .clk     (clk),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .wr_en   (wr_en & wr_buffer),
-    .wr_bank (wr_bank),
-    .wr_addr (wr_addr),
-    .wr_data (wr_data),
-    .rd_en   (rd_en_b),
-    .rd_addr (rd_addr),
-    .rd_data (rd_data_b)
+    .clk      (clk),
+    .read_clk (lanes_clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .wr_en    (wr_en & wr_buffer),
+    .wr_bank  (wr_bank),
+    .wr_addr  (wr_addr),
+    .wr_data  (wr_data),
+    .rd_en    (rd_en_b),
+    .rd_addr  (rd_addr),
+    .rd_data  (rd_data_b)
   );
 
   // SCAN READER AND SPINE
+  wire        reader_open;
   wire        pair_valid;
   wire [70:0] pair;
   wire        spine_valid;
   wire [70:0] spine_pair;
 
   rc_scan_reader u_scan_reader (
-    .clk             (clk),
+    .clk             (lanes_clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .desc_valid      (desc_valid),
-    .desc_ready      (desc_ready),
-    .desc            (desc),
+    .region_open     (reader_open),
+    .queue_entry     (queue_entry),
+    .write_pointer   (write_pointer),
+    .pushed_work     (pushed_work),
+    .pushed_ctus     (pushed_ctus),
+    .row_last_ctu    (row_last_ctu),
+    .read_pointer    (read_pointer),
+    .popped_work     (popped_work),
     .wr_next         (wr_next),
     .wr_next_buffer  (wr_next_buffer),
     .rd_en_a         (rd_en_a),
@@ -229,8 +301,7 @@ module maracaibo_rc (
     .rd_data_a       (rd_data_a),
     .rd_data_b       (rd_data_b),
     .reader_work     (reader_work),
-    .ctu_done        (ctu_done),
-    .ctu_done_buffer (ctu_done_buffer),
+    .buffer_releases (buffer_releases),
     .pair_valid      (pair_valid),
     .pair            (pair)
   );
@@ -238,7 +309,7 @@ module maracaibo_rc (
   rc_broadcast #(
     .LANES (LANES)
   ) u_broadcast (
-    .clk         (clk),
+    .clk         (lanes_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .pair_valid  (pair_valid),
@@ -251,7 +322,9 @@ module maracaibo_rc (
   wire [LANES*32-1:0] lane_sum;
   wire [LANES-1:0]    lane_valid;
   wire [LANES*6-1:0]  lane_qp;
-  wire                lane_sum_take;
+  wire [LANES-1:0]    lane_qp_change;
+  wire [LANES-1:0]    lane_row_end;
+  wire                lane_sum_taken;
 
   genvar i;
   generate
@@ -259,7 +332,7 @@ module maracaibo_rc (
       rc_lane #(
         .OFFSET (i - (LANES - 1) / 2)
       ) u_lane (
-        .clk        (clk),
+        .clk        (lanes_clk),
         .rst        (rst),
         .scan_en    (scan_en),
         .base_qp    (base_qp),
@@ -267,15 +340,20 @@ module maracaibo_rc (
         .weights    (weights),
         .pair_valid (spine_valid),
         .pair       (spine_pair),
+        .qp_change  (lane_qp_change[i]),
+        .row_end    (lane_row_end[i]),
         .sum_valid  (lane_valid[i]),
         .sum        (lane_sum[i*32 +: 32]),
         .lane_qp    (lane_qp[i*6 +: 6]),
-        .sum_take   (lane_sum_take)
+        .sum_taken  (lane_sum_taken)
       );
     end
   endgenerate
 
+  assign lanes_open = reader_open | (|lane_qp_change);
+
   // CONTROLLER AND HISTORY
+  wire        controller_open;
   wire [31:0] fullness;
   wire [7:0]  dropped_counts;
   wire        hist_rd_en;
@@ -300,12 +378,15 @@ module maracaibo_rc (
     .LANES (LANES)
   ) u_controller (
     .clk                (clk),
+    .region_clk         (control_clk),
+    .region_enabled     (control_enabled),
+    .region_open        (controller_open),
     .rst                (rst),
     .scan_en            (scan_en),
     .lane_sum           (lane_sum),
     .lane_sum_valid     (&lane_valid),
     .lane_qp            (lane_qp),
-    .lane_sum_take      (lane_sum_take),
+    .lane_sum_taken     (lane_sum_taken),
     .base_qp            (base_qp),
     .row_target         (row_target),
     .last_row_target    (last_row_target),
@@ -365,7 +446,7 @@ module maracaibo_rc (
   );
 
   rc_ratio_div u_ratio_div (
-    .clk      (clk),
+    .clk      (control_clk),
     .rst      (rst),
     .scan_en  (scan_en),
     .start    (div_start),
@@ -374,6 +455,10 @@ module maracaibo_rc (
     .done     (div_done),
     .ratio    (div_ratio)
   );
+
+  // The lanes' row end opens the control region at once, so the sums are
+  // taken in the same cycle as with an open region
+  assign control_open = controller_open | frame_cmd_open | cdc_open | (|lane_row_end);
 
   // STATUS
   assign core_status = {discarded_beats, dropped_counts, frame_count, fullness};

@@ -1,6 +1,9 @@
 // Configuration and status crossing between ring_clk and clk over one four-phase handshake.
 module rc_config_cdc (
   input          clk,
+  input          region_clk,    // control region, for the received and active sets
+  input          region_enabled,
+  output         region_open,
   input          rst,
   input          ring_clk,
   input          ring_rst,
@@ -23,9 +26,11 @@ module rc_config_cdc (
   reg  [4:0] quiet_count;
   reg        valid;
 
+  // The received set is in the control region, so the copy and the drop of
+  // the request wait for an edge that reaches it.
   wire quiet = &quiet_count;
   wire raise = ~req & ~ack_sync & quiet;
-  wire copy  = req & ack_sync;
+  wire copy  = req & ack_sync & region_enabled;
 
   // The request stays low for 31 clk cycles (29 ns) after it falls or after reset. The ring
   // side can act on the old request for up to two ring_clk cycles, so a request cut short by
@@ -46,7 +51,7 @@ module rc_config_cdc (
       req <= 1'b0;
   end
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
       valid <= 1'b0;
     else if (copy)
@@ -115,14 +120,14 @@ module rc_config_cdc (
       );
 
       rc_clock_gate u_received_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (received_load),
         .scan_en   (scan_en),
         .gated_clk (received_clk)
       );
 
       rc_clock_gate u_active_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (active_load),
         .scan_en   (scan_en),
         .gated_clk (active_clk)
@@ -148,6 +153,7 @@ module rc_config_cdc (
     end
   endgenerate
 
+  assign region_open = req & ack_sync;
   assign config_received = received;
   assign config_active   = active;
 

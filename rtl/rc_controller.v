@@ -3,12 +3,15 @@ module rc_controller #(
   parameter integer LANES = 6
 ) (
   input                 clk,
+  input                 region_clk,       // control region
+  input                 region_enabled,
+  output                region_open,
   input                 rst,
   input                 scan_en,
   input  [LANES*32-1:0] lane_sum,
   input                 lane_sum_valid,
   input  [LANES*6-1:0]  lane_qp,
-  output                lane_sum_take,
+  output                lane_sum_taken,   // toggles when a row's sums have been taken
   input  [5:0]          base_qp,
   input  [22:0]         row_target,
   input  [22:0]         last_row_target,
@@ -107,7 +110,7 @@ module rc_controller #(
   // cycle after frame_start, and every exclusion and clear acts then.
   reg frame_switch;
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
       frame_switch <= 1'b0;
     else
@@ -128,6 +131,7 @@ module rc_controller #(
   reg  [BOOK:1] phase;
   reg           take;
   reg           taken;
+  reg           taken_toggle;
   reg           lane_valid_q;
   reg           dec_valid_q;
   reg           dec_last_q;
@@ -147,11 +151,12 @@ module rc_controller #(
   wire last_row_next = ({1'b0, row_index} + 9'd1 == frame_rows);
   wire [6:0] reserved = {1'b0, table_count} + {6'd0, row_busy};
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst) begin
       phase <= {BOOK{1'b0}};
       take <= 1'b0;
       taken <= 1'b0;
+      taken_toggle <= 1'b0;
       lane_valid_q <= 1'b0;
       accept_q <= 1'b0;
       row_index <= 8'd0;
@@ -162,6 +167,7 @@ module rc_controller #(
       phase <= {phase[BOOK-1:1], take};
       take <= lane_sum_valid & ~busy_next & ~full_next;
       taken <= take;
+      taken_toggle <= taken_toggle ^ taken;
       lane_valid_q <= lane_sum_valid;
       accept_q <= dec_accept;
 
@@ -197,21 +203,21 @@ module rc_controller #(
   wire snap_clk;
 
   rc_clock_gate u_level_gap_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (take | rst),
     .scan_en   (scan_en),
     .gated_clk (level_gap_clk)
   );
 
   rc_clock_gate u_buffer_gap_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (take | rst),
     .scan_en   (scan_en),
     .gated_clk (buffer_gap_clk)
   );
 
   rc_clock_gate u_snap_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (take | rst),
     .scan_en   (scan_en),
     .gated_clk (snap_clk)
@@ -275,7 +281,7 @@ module rc_controller #(
         wire slot_clk;
 
         rc_clock_gate u_slot_gate (
-          .clk       (clk),
+          .clk       (region_clk),
           .enable    (take | rst),
           .scan_en   (scan_en),
           .gated_clk (slot_clk)
@@ -317,21 +323,21 @@ module rc_controller #(
   wire demand_clk;
 
   rc_clock_gate u_level_step_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (phase[1] | rst),
     .scan_en   (scan_en),
     .gated_clk (level_step_clk)
   );
 
   rc_clock_gate u_headroom_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (phase[1] | rst),
     .scan_en   (scan_en),
     .gated_clk (headroom_clk)
   );
 
   rc_clock_gate u_demand_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (phase[2] | rst),
     .scan_en   (scan_en),
     .gated_clk (demand_clk)
@@ -394,7 +400,7 @@ module rc_controller #(
 
   wire [15:0] row_ratio = hist_rd_valid_word ? hist_rd_ratio : 16'h4000;
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst) begin
       recompute_issue <= 1'b0;
       recompute_tree <= 1'b0;
@@ -433,7 +439,7 @@ module rc_controller #(
       wire pre_clk;
 
       rc_clock_gate u_pre_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (own_pre | rst),
         .scan_en   (scan_en),
         .gated_clk (pre_clk)
@@ -452,14 +458,14 @@ module rc_controller #(
       wire triple_clk;
 
       rc_clock_gate u_operand_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (own_issue | rst),
         .scan_en   (scan_en),
         .gated_clk (operand_clk)
       );
 
       rc_clock_gate u_triple_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (own_issue | rst),
         .scan_en   (scan_en),
         .gated_clk (triple_clk)
@@ -497,7 +503,7 @@ module rc_controller #(
         wire digit_clk;
 
         rc_clock_gate u_digit_gate (
-          .clk       (clk),
+          .clk       (region_clk),
           .enable    (digit_load | rst),
           .scan_en   (scan_en),
           .gated_clk (digit_clk)
@@ -552,21 +558,21 @@ module rc_controller #(
       wire rest_clk;
 
       rc_clock_gate u_sum_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (own_tree | rst),
         .scan_en   (scan_en),
         .gated_clk (sum_clk)
       );
 
       rc_clock_gate u_carry_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (own_tree | rst),
         .scan_en   (scan_en),
         .gated_clk (carry_clk)
       );
 
       rc_clock_gate u_rest_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (own_tree | rst),
         .scan_en   (scan_en),
         .gated_clk (rest_clk)
@@ -599,7 +605,7 @@ module rc_controller #(
       wire corrected_clk;
 
       rc_clock_gate u_corrected_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (add | rst),
         .scan_en   (scan_en),
         .gated_clk (corrected_clk)
@@ -625,14 +631,14 @@ module rc_controller #(
       wire key_corrected_clk;
 
       rc_clock_gate u_key_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (score | rst),
         .scan_en   (scan_en),
         .gated_clk (key_clk)
       );
 
       rc_clock_gate u_key_corrected_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (score | rst),
         .scan_en   (scan_en),
         .gated_clk (key_corrected_clk)
@@ -696,14 +702,14 @@ module rc_controller #(
   wire chosen_clk;
 
   rc_clock_gate u_best_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (pick | rst),
     .scan_en   (scan_en),
     .gated_clk (best_clk)
   );
 
   rc_clock_gate u_chosen_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (pick | rst),
     .scan_en   (scan_en),
     .gated_clk (chosen_clk)
@@ -738,7 +744,7 @@ module rc_controller #(
   wire decision_clk;
 
   rc_clock_gate u_decision_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (decide | rst),
     .scan_en   (scan_en),
     .gated_clk (decision_clk)
@@ -753,7 +759,7 @@ module rc_controller #(
       dec_data_q <= {snap_epoch, snap_parity, snap_row, chosen_offset[3:0], chosen_qp, estimate_bits};
   end
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
       dec_valid_q <= 1'b0;
     else
@@ -779,14 +785,14 @@ module rc_controller #(
       wire estimate_clk;
 
       rc_clock_gate u_tag_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (load | rst),
         .scan_en   (scan_en),
         .gated_clk (tag_clk)
       );
 
       rc_clock_gate u_estimate_gate (
-        .clk       (clk),
+        .clk       (region_clk),
         .enable    (load | rst),
         .scan_en   (scan_en),
         .gated_clk (estimate_clk)
@@ -827,7 +833,7 @@ module rc_controller #(
   wire excluded_clk;
 
   rc_clock_gate u_excluded_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (push | frame_switch | rst),
     .scan_en   (scan_en),
     .gated_clk (excluded_clk)
@@ -849,7 +855,7 @@ module rc_controller #(
   wire head_clk;
 
   rc_clock_gate u_head_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (push_to_head | recompute_add | rst),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
@@ -862,7 +868,7 @@ module rc_controller #(
       head_corrected <= recompute_add ? recomputed : best_corrected;
   end
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
       head_known <= 1'b0;
     else if (push_to_head | recompute_add)
@@ -878,14 +884,14 @@ module rc_controller #(
   wire head_estimate_clk;
 
   rc_clock_gate u_head_entry_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (push_to_head | head_reload | rst),
     .scan_en   (scan_en),
     .gated_clk (head_entry_clk)
   );
 
   rc_clock_gate u_head_estimate_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (push_to_head | head_reload | rst),
     .scan_en   (scan_en),
     .gated_clk (head_estimate_clk)
@@ -913,22 +919,34 @@ module rc_controller #(
       head_estimate <= entry_estimate[read_pointer*32 +: 32];
   end
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
       head_reload <= 1'b0;
     else
       head_reload <= pop;
   end
 
-  // COUNT PORT
+  // COUNT HOLDING REGISTER
+  // Root clock. The count stays here until the controller has finished with
+  // it, so s_bits_ready keeps the timing of the booking. A transfer at the pin
+  // opens the region at once, and the count is matched in the next cycle.
   reg        bits_ready_q;
-  reg        head_stage;
-  reg        delta_stage;
-  reg        count_book;
-  reg        divide_stage;
+  reg        bits_valid_q;
   reg [31:0] bits_data_q;
 
   wire bits_take = s_bits_valid & bits_ready_q;
+  wire count_release;
+  wire bits_valid_next = (bits_valid_q & ~count_release) | bits_take;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bits_ready_q <= 1'b0;
+      bits_valid_q <= 1'b0;
+    end else begin
+      bits_ready_q <= ~bits_valid_next;
+      bits_valid_q <= bits_valid_next;
+    end
+  end
 
   wire bits_clk;
 
@@ -946,6 +964,14 @@ module rc_controller #(
       bits_data_q <= s_bits_data;
   end
 
+  // COUNT PORT
+  reg head_started;
+  reg delta_stage;
+  reg count_book;
+  reg divide_stage;
+
+  wire head_stage = bits_valid_q & ~head_started & region_enabled;
+
   // HEAD MATCH
   wire head_excluded = excluded[read_pointer] | switch_hit[read_pointer];
   wire head_match = head_stage & (table_count != 6'd0) & (bits_data_q[31:22] == head_tag);
@@ -953,7 +979,7 @@ module rc_controller #(
 
   assign pop = head_match;
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
@@ -975,21 +1001,21 @@ module rc_controller #(
   wire count_delta_clk;
 
   rc_clock_gate u_booking_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (head_stage | rst),
     .scan_en   (scan_en),
     .gated_clk (booking_clk)
   );
 
   rc_clock_gate u_book_estimate_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (head_stage | rst),
     .scan_en   (scan_en),
     .gated_clk (book_estimate_clk)
   );
 
   rc_clock_gate u_count_delta_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (head_stage | rst),
     .scan_en   (scan_en),
     .gated_clk (count_delta_clk)
@@ -1032,7 +1058,7 @@ module rc_controller #(
   wire book_hit = mark_all | (mark_parity & (book_parity == parity));
   wire book_skip = book_excluded | book_hit;
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
       book_excluded <= 1'b0;
     else if (head_match)
@@ -1044,21 +1070,24 @@ module rc_controller #(
   wire start_divide = delta_stage & ~book_skip;
   wire write_history = divide_stage & div_done & ~book_skip;
   wire head_waiting = head_pending & ~recompute_add;
-  wire bits_busy = bits_take | head_match | start_divide | (divide_stage & ~div_done) | head_waiting;
+  wire bits_busy = head_match | start_divide | (divide_stage & ~div_done) | head_waiting;
+  wire count_active = head_stage | head_started;
+
+  // The holding register is emptied in the cycle in which the count port
+  // would have become ready
+  assign count_release = count_active & ~bits_busy & region_enabled;
 
   reg [7:0] dropped_q;
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst) begin
-      bits_ready_q <= 1'b0;
-      head_stage <= 1'b0;
+      head_started <= 1'b0;
       delta_stage <= 1'b0;
       count_book <= 1'b0;
       divide_stage <= 1'b0;
       dropped_q <= 8'd0;
     end else begin
-      bits_ready_q <= ~bits_busy;
-      head_stage <= bits_take;
+      head_started <= count_active & ~count_release;
       delta_stage <= head_match;
       count_book <= delta_stage;
       divide_stage <= start_divide | (divide_stage & ~div_done);
@@ -1084,7 +1113,7 @@ module rc_controller #(
   wire change_clk;
 
   rc_clock_gate u_change_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (decide | delta_stage | rst),
     .scan_en   (scan_en),
     .gated_clk (change_clk)
@@ -1117,7 +1146,7 @@ module rc_controller #(
   wire fullness_clk;
 
   rc_clock_gate u_fullness_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (fullness_update | rst),
     .scan_en   (scan_en),
     .gated_clk (fullness_clk)
@@ -1132,8 +1161,18 @@ module rc_controller #(
       fullness_q <= fullness_sum[31:0];
   end
 
+  // REGION OPEN
+  // Every busy state, every level that starts one, and a count that is
+  // transferred or held. last_row and room_q need no term: they follow
+  // registers that have one, so they settle at an edge that is clocked
+  // anyway, and nothing else here depends on them then.
+  assign region_open = bits_take | bits_valid_q | frame_start | frame_switch | lane_sum_valid | lane_valid_q |
+                       take | taken | (|phase) | dec_valid_q | accept_q | head_pending | head_reload |
+                       recompute_issue | recompute_tree | recompute_add | delta_stage | count_book |
+                       divide_stage;
+
   // OUTPUTS
-  assign lane_sum_take = taken;
+  assign lane_sum_taken = taken_toggle;
   assign m_dec_valid = dec_valid_q;
   assign m_dec_data = dec_data_q;
   assign s_bits_ready = bits_ready_q;

@@ -1,6 +1,7 @@
 // One CTU buffer: two SRAM banks that are read together and written one at a time.
 module rc_ctu_buffer (
   input          clk,
+  input          read_clk,      // lanes region, for the read-data register
   input          rst,
   input          scan_en,
   input          wr_en,
@@ -50,7 +51,7 @@ module rc_ctu_buffer (
   // only in the cycle after a read and then holds until the next one.
   reg capture;
 
-  always @(posedge clk) begin
+  always @(posedge read_clk) begin
     if (rst)
       capture <= 1'b0;
     else
@@ -67,7 +68,7 @@ module rc_ctu_buffer (
       reg [31:0] data_reg;
 
       rc_clock_gate u_gate (
-        .clk       (clk),
+        .clk       (read_clk),
         .enable    (capture_load),
         .scan_en   (scan_en),
         .gated_clk (slice_clk)

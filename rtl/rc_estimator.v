@@ -14,9 +14,10 @@ module rc_estimator (
   input  [4:0]  last_count,
   input         blk_count,
   input         count_row_last,
+  output        row_end,
   output        sum_valid,
   output [31:0] sum,
-  input         sum_take
+  input         sum_taken       // toggles when the controller has taken a row
 );
 
   // WEIGHTS
@@ -194,7 +195,7 @@ module rc_estimator (
   wire [15:0] high_next = accumulator[31:16] + 16'd1;
   wire [31:0] row_total = {low_total[16] ? high_next : accumulator[31:16], low_total[15:0]};
 
-  wire row_end = weight_valid & row_last_reg;
+  assign row_end = weight_valid & row_last_reg;
   wire accumulate_load = weight_valid | rst;
   wire hold_load = row_end | rst;
   wire accumulate_clk;
@@ -223,7 +224,7 @@ module rc_estimator (
 
   // HOLD REGISTER
   reg [31:0] hold_reg;
-  reg        hold_valid;
+  reg        row_toggle;
 
   always @(posedge hold_clk) begin
     if (rst)
@@ -232,18 +233,17 @@ module rc_estimator (
       hold_reg <= row_total;
   end
 
-  // A row end in the same cycle as a take keeps the new row, although the
-  // drain rule should never let the two meet.
+  // The controller sits in another clock region, so it never clears a bit
+  // here. The hold register is full while this toggle differs from the
+  // controller's. The drain rule keeps a row end away from a full register.
   always @(posedge clk) begin
     if (rst)
-      hold_valid <= 1'b0;
-    else if (row_end)
-      hold_valid <= 1'b1;
-    else if (sum_take)
-      hold_valid <= 1'b0;
+      row_toggle <= 1'b0;
+    else
+      row_toggle <= row_toggle ^ row_end;
   end
 
-  assign sum_valid = hold_valid;
+  assign sum_valid = row_toggle ^ sum_taken;
   assign sum = hold_reg;
 
 endmodule

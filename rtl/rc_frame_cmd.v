@@ -1,13 +1,18 @@
 // Frame command port, pending command and the active frame parameters.
 module rc_frame_cmd (
   input         clk,
+  input         region_clk,     // control region
+  input         region_enabled,
+  output        region_open,
   input         rst,
   input         scan_en,
   input         s_cmd_valid,
   output        s_cmd_ready,
   input  [47:0] s_cmd_data,
   input         config_valid,
-  input         frame_start,
+  input         frame_begin,    // the ingest takes a frame's first beat in this cycle
+  input         frame_request,  // toggle from the ingest
+  output        frame_start,
   output        cmd_pending,
   output [6:0]  width_m1_pending,
   output [9:0]  height8_m1_pending,
@@ -21,8 +26,23 @@ module rc_frame_cmd (
   output [15:0] frame_count
 );
 
+  // FRAME START
+  // The ingest toggles its request in another clock region, and the start is
+  // acknowledged here at an edge that reaches this region.
+  reg frame_ack;
+
+  assign frame_start = (frame_request ^ frame_ack) & region_enabled;
+
+  always @(posedge region_clk) begin
+    if (rst)
+      frame_ack <= 1'b0;
+    else
+      frame_ack <= frame_ack ^ frame_start;
+  end
+
   // COMMAND PORT
-  // The pin register doubles as the one-deep pending command.
+  // Root clock. The holding register doubles as the one-deep pending command,
+  // so only the frame start empties it.
   reg        ready_q;
   reg        pending_valid;
   reg [47:0] pending;
@@ -99,14 +119,14 @@ module rc_frame_cmd (
   wire derived_clk;
 
   rc_clock_gate u_active_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (frame_start | rst),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );
 
   rc_clock_gate u_derived_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (frame_start | rst),
     .scan_en   (scan_en),
     .gated_clk (derived_clk)
@@ -150,7 +170,7 @@ module rc_frame_cmd (
 
   reg hist_clear_q;
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
       hist_clear_q <= 1'b0;
     else
@@ -158,6 +178,7 @@ module rc_frame_cmd (
   end
 
   // OUTPUTS
+  assign region_open = frame_begin | (frame_request ^ frame_ack) | hist_clear_q;
   assign s_cmd_ready = ready_q;
   assign cmd_pending = pending_valid;
   assign width_m1_pending = next_width_m1;

@@ -1,6 +1,9 @@
 // Coefficient stream ingest: CTU buffer writes, block descriptors and input flow control.
 module rc_ingest (
   input         clk,
+  input         region_clk,           // ingest region, see rc_region_gate
+  input         region_enabled,
+  output        region_open,
   input         rst,
   input         scan_en,
   input         s_coef_tvalid,
@@ -16,7 +19,8 @@ module rc_ingest (
   input  [9:0]  height8_m1_pending,   // only the row count is needed
   /* verilator lint_on UNUSEDSIGNAL */
   input         frame_done,
-  output        frame_start,
+  output        frame_begin,          // the held first beat of a frame is taken
+  output        frame_request,        // toggles at every frame_begin
   input         room,
   output        wr_en,
   output        wr_buffer,
@@ -25,19 +29,23 @@ module rc_ingest (
   output [63:0] wr_data,
   output        wr_next,              // a write to wr_next_buffer follows in the next cycle
   output        wr_next_buffer,
-  output        desc_valid,
-  input         desc_ready,
-  output [20:0] desc,                 // {9'd0, row_last, ctu_last, buffer, size[1:0], base[6:0]}
+  output [11:0] queue_entry,          // array entry at read_pointer: {row_last, ctu_last, buffer, size[1:0], base[6:0]}
+  output [6:0]  write_pointer,
+  output [7:0]  pushed_work,          // units of 8 beats, wrapping
+  output [1:0]  pushed_ctus,          // descriptors with ctu_last, wrapping
+  output        row_last_ctu,
+  input  [6:0]  read_pointer,
+  input  [7:0]  popped_work,
   input  [10:0] reader_work,
-  input         ctu_done,
-  input         ctu_done_buffer,
+  input  [1:0]  buffer_releases,      // toggles, one per buffer
   output [7:0]  discarded_beats
 );
 
-  // PIN REGISTERS
-  // The beat register is the one that is processed. A beat that arrives while
-  // it is blocked goes to the skid register, and tready stays low while the
-  // skid register is full.
+  // HOLDING REGISTER
+  // Root clock. The beat register is the one that is processed. A beat that
+  // arrives while it is blocked goes to the skid register, and tready stays
+  // low while the skid register is full. Ready follows these two valid bits
+  // alone, so a closed region never lets a beat be overwritten.
   reg        ready_reg;
   reg        beat_valid;
   reg        skid_valid;
@@ -81,9 +89,11 @@ module rc_ingest (
     if (rst) begin
       beat_valid <= 1'b0;
       skid_valid <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
       beat_valid <= ~beat_free | skid_valid | accept;
       skid_valid <= skid_valid_next;
+      ready_reg <= ~skid_valid_next;
     end
   end
 
@@ -122,7 +132,7 @@ module rc_ingest (
   reg        in_frame;
   reg        ctu_open;                // the current CTU has its buffer
   reg        buffer_sel;              // buffer of the current or next CTU
-  reg [1:0]  buffer_busy;
+  reg [1:0]  claim_toggle;
   reg [8:0]  beat_count;              // beat index in the block
   reg        block_last;              // the next beat taken ends the block
   reg [6:0]  block_base;              // row-pair word of the block's group 0
@@ -130,27 +140,33 @@ module rc_ingest (
   reg [7:0]  ctu_row;
   reg [6:0]  width_m1;
   reg [7:0]  rows_m1;
-  reg [6:0]  queue_count;             // entries behind the head
-  reg        queue_full;              // all 64 entries behind the head are used
+  reg        drain;
+  reg [6:0]  write_ptr;               // descriptor array, 7 bits against the reader's pointer
+  reg [7:0]  pushed_work_reg;
+  reg [1:0]  pushed_ctus_reg;
 
   wire next_last = ~block_last & ~beat_count[0] & (&(beat_count[8:1] | ~count_mask));
   wire row_end = (ctu_column == width_m1);
-  wire queue_room = ~queue_full;
+  wire array_full = (write_ptr[6] != read_pointer[6]) & (write_ptr[5:0] == read_pointer[5:0]);
+  wire queue_room = ~array_full;
+  wire [1:0] buffer_busy = claim_toggle ^ buffer_releases;
   wire buffer_free = ~buffer_busy[buffer_sel];
   wire start_ready = cmd_pending & frame_done & buffer_free;
 
   // TAKE OR DISCARD
-  wire can_take = in_frame ? ((ctu_open | buffer_free) & (queue_room | ~block_last)) : (~current_frame_first | start_ready);
-  assign consume = beat_valid & can_take;
-  wire frame_begin = consume & ~in_frame & current_frame_first;
+  // Nothing is taken at an edge that does not reach the region
+  wire can_take = in_frame ? ((ctu_open | buffer_free) & (queue_room | ~block_last) & ~drain) : (~current_frame_first | start_ready);
+  assign consume = region_enabled & beat_valid & can_take;
+  assign frame_begin = consume & ~in_frame & current_frame_first;
   wire discard = consume & ~in_frame & ~current_frame_first;
   wire take = consume & (in_frame | current_frame_first);
   wire claim = take & ~ctu_open;
 
-  // An odd beat is never the first of a CTU or a frame, so only queue room can
-  // hold it. Writes and pushes are decoded from that alone to keep them off the
-  // frame-start logic, because the reader's read decision depends on them.
-  wire word_load = beat_valid & beat_count[0] & (queue_room | ~block_last);
+  // An odd beat is never the first of a CTU or a frame, so only queue room and
+  // the drain can hold it. Writes and pushes are decoded from that alone to
+  // keep them off the frame-start logic, because the reader's read decision
+  // depends on them.
+  wire word_load = region_enabled & beat_valid & beat_count[0] & (queue_room | ~block_last) & ~drain;
   wire push = word_load & block_last;
   wire ctu_end = take & current_last;
   wire frame_end = ctu_end & row_end & (ctu_row == rows_m1);
@@ -160,7 +176,7 @@ module rc_ingest (
   wire position_clk;
 
   rc_clock_gate u_position_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (take | rst),
     .scan_en   (scan_en),
     .gated_clk (position_clk)
@@ -213,7 +229,7 @@ module rc_ingest (
   wire size_clk;
 
   rc_clock_gate u_size_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (frame_begin | rst),
     .scan_en   (scan_en),
     .gated_clk (size_clk)
@@ -230,14 +246,15 @@ module rc_ingest (
   end
 
   // BUFFER OWNERSHIP
-  // A buffer is claimed by the first beat of a CTU and released when the
-  // reader has issued the last read of that CTU.
-  always @(posedge clk) begin
+  // A buffer is claimed by the first beat of a CTU and released by the reader
+  // when it has issued the last read of that CTU. Each side toggles its own
+  // bit, and a buffer is busy while the two differ.
+  always @(posedge region_clk) begin
     if (rst) begin
-      buffer_busy <= 2'b00;
+      claim_toggle <= 2'b00;
     end else begin
-      buffer_busy[0] <= (buffer_busy[0] & ~(ctu_done & ~ctu_done_buffer)) | (claim & ~buffer_sel);
-      buffer_busy[1] <= (buffer_busy[1] & ~(ctu_done & ctu_done_buffer)) | (claim & buffer_sel);
+      claim_toggle[0] <= claim_toggle[0] ^ (claim & ~buffer_sel);
+      claim_toggle[1] <= claim_toggle[1] ^ (claim & buffer_sel);
     end
   end
 
@@ -284,14 +301,14 @@ module rc_ingest (
   reg        word_valid;
 
   rc_clock_gate u_low_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (low_load | rst),
     .scan_en   (scan_en),
     .gated_clk (low_clk)
   );
 
   rc_clock_gate u_word_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (word_load | rst),
     .scan_en   (scan_en),
     .gated_clk (word_clk)
@@ -308,30 +325,18 @@ module rc_ingest (
     word_buffer <= buffer_sel;
   end
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
       word_valid <= 1'b0;
     else
       word_valid <= word_load;
   end
 
-  // DESCRIPTOR QUEUE
-  // 65 entries: a 32x32 block keeps the reader busy for 512 cycles, in which
-  // at most 64 4x4 blocks can finish, plus the one being read. The head entry
-  // is a register of its own, so the reader sees no wide mux, and the other 64
-  // sit in an array that is written once per use.
-  reg        head_valid;
-  reg [11:0] head;
-  reg [5:0]  write_ptr;
-  reg [5:0]  read_ptr;
-  reg [7:0]  queued_work;             // reader cycles of the queued blocks / 8
-
-  wire        pop = head_valid & desc_ready;
-  wire        head_free = ~head_valid | pop;
-  wire        array_empty = (queue_count == 7'd0);
-  wire        array_push = push & ~(head_free & array_empty);
-  wire        array_pop = head_free & ~array_empty;
-  wire [11:0] entry_in = {current_last & row_end, current_last, buffer_sel, current_size, block_base};
+  // DESCRIPTOR ARRAY
+  // The write side of the 65-entry queue: 64 array entries, each written once
+  // per use. The reader keeps the read pointer and the head entry, so the
+  // pointers are 7 bits wide and full or empty follow from their compare.
+  wire [11:0]  entry_in = {current_last & row_end, current_last, buffer_sel, current_size, block_base};
   wire [767:0] entries;
 
   genvar entry;
@@ -341,8 +346,8 @@ module rc_ingest (
       reg [11:0] entry_reg;
 
       rc_clock_gate u_gate (
-        .clk       (clk),
-        .enable    ((array_push & (write_ptr == entry)) | rst),
+        .clk       (region_clk),
+        .enable    ((push & (write_ptr[5:0] == entry)) | rst),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -355,77 +360,29 @@ module rc_ingest (
     end
   endgenerate
 
-  wire [11:0] array_out = entries[read_ptr * 12 +: 12];
-  reg  [6:0]  head_work;
-
-  always @(*) begin
-    case (head[8:7])
-      2'd0: head_work = 7'd1;
-      2'd1: head_work = 7'd4;
-      2'd2: head_work = 7'd16;
-      default: head_work = 7'd64;
-    endcase
-  end
-
-  wire head_clk;
-
-  rc_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    ((head_free & (push | ~array_empty)) | rst),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always @(posedge head_clk) begin
-    head <= array_empty ? entry_in : array_out;
-  end
-
-  // Every sum is formed from registers alone, and the push and the pop only
-  // pick one at the end, because the pop arrives late from the reader.
-  wire [7:0]  work_push = queued_work + {1'b0, block_pairs};
-  wire [7:0]  work_pop = queued_work - {1'b0, head_work};
-  wire [7:0]  work_both = work_push - {1'b0, head_work};
-  wire [7:0]  work_after_push = push ? work_push : queued_work;
-  wire [7:0]  work_after_pop = push ? work_both : work_pop;
-  wire        queue_clk;
+  wire queue_clk;
 
   rc_clock_gate u_queue_gate (
-    .clk       (clk),
-    .enable    (push | pop | array_pop | rst),
+    .clk       (region_clk),
+    .enable    (push | rst),
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
 
   always @(posedge queue_clk) begin
     if (rst) begin
-      write_ptr <= 6'd0;
-      read_ptr <= 6'd0;
-      queue_count <= 7'd0;
-      queue_full <= 1'b0;
-      queued_work <= 8'd0;
+      write_ptr <= 7'd0;
+      pushed_work_reg <= 8'd0;
+      pushed_ctus_reg <= 2'd0;
     end else begin
-      if (array_push)
-        write_ptr <= write_ptr + 6'd1;
-      if (array_pop)
-        read_ptr <= read_ptr + 6'd1;
-      if (array_push & ~array_pop)
-        queue_count <= queue_count + 7'd1;
-      else if (array_pop & ~array_push)
-        queue_count <= queue_count - 7'd1;
-      if (array_push & ~array_pop & (queue_count == 7'd63))
-        queue_full <= 1'b1;
-      else if (array_pop & ~array_push)
-        queue_full <= 1'b0;
-      queued_work <= pop ? work_after_pop : work_after_push;
+      write_ptr <= write_ptr + 7'd1;
+      pushed_work_reg <= pushed_work_reg + {1'b0, block_pairs};
+      pushed_ctus_reg <= pushed_ctus_reg + {1'b0, current_last};
     end
   end
 
-  always @(posedge clk) begin
-    if (rst)
-      head_valid <= 1'b0;
-    else
-      head_valid <= ~head_free | push | ~array_empty;
-  end
+  // Work of the blocks in the array, in units of 8 beats
+  wire [7:0] queued_work = pushed_work_reg - popped_work;
 
   // ROW-END DRAIN
   // Unread beats are those taken at the pin whose pair has not left the
@@ -433,9 +390,8 @@ module rc_ingest (
   // in them. A pair leaves in the cycle of the compare, and with tready low no
   // beat enters, so the limit is one higher then. The stall is thus exactly
   // the excess over the limit, and a Cb block that ends within it costs none.
-  localparam [11:0] DRAIN_LIMIT = 12'd134;
-
-  reg drain;
+  // The drain stops the ingest, and the holding register then stops the pin.
+  localparam [11:0] DRAIN_LIMIT = 12'd137;
 
   wire [11:0] backlog = {1'b0, queued_work, 3'd0} + {1'b0, reader_work};
   wire [11:0] held = {10'd0, beat_valid} + {10'd0, skid_valid};
@@ -444,24 +400,23 @@ module rc_ingest (
   wire        drain_end = room & (unread <= unread_limit);
   wire        drain_next = (drain | drain_point) & ~drain_end;
 
-  always @(posedge clk) begin
-    if (rst) begin
+  always @(posedge region_clk) begin
+    if (rst)
       drain <= 1'b0;
-      ready_reg <= 1'b0;
-    end else begin
+    else
       drain <= drain_next;
-      ready_reg <= ~skid_valid_next & ~drain_next;
-    end
   end
 
   // FRAME START
-  reg frame_start_reg;
+  // A toggle, so that the request stays visible until the control region
+  // has seen it
+  reg frame_toggle;
 
-  always @(posedge clk) begin
+  always @(posedge region_clk) begin
     if (rst)
-      frame_start_reg <= 1'b0;
+      frame_toggle <= 1'b0;
     else
-      frame_start_reg <= frame_begin;
+      frame_toggle <= frame_toggle ^ frame_begin;
   end
 
   // DISCARD COUNTER
@@ -469,7 +424,7 @@ module rc_ingest (
   wire      discard_clk;
 
   rc_clock_gate u_discard_gate (
-    .clk       (clk),
+    .clk       (region_clk),
     .enable    (discard | rst),
     .scan_en   (scan_en),
     .gated_clk (discard_clk)
@@ -482,9 +437,15 @@ module rc_ingest (
       discard_count <= discard_count + 8'd1;
   end
 
+  // REGION OPEN
+  // A transfer at the pin opens the region at once, so the beat is taken in
+  // the next cycle as before. A drain that can end is the only change of
+  // state that needs no beat.
+  assign region_open = accept | beat_valid | word_valid | (drain & drain_end);
+
   // OUTPUTS
   assign s_coef_tready = ready_reg;
-  assign frame_start = frame_start_reg;
+  assign frame_request = frame_toggle;
   assign wr_en = word_valid;
   assign wr_buffer = word_buffer;
   assign wr_bank = word_bank;
@@ -492,8 +453,11 @@ module rc_ingest (
   assign wr_data = {word_high, low_half};
   assign wr_next = word_load;
   assign wr_next_buffer = buffer_sel;
-  assign desc_valid = head_valid;
-  assign desc = {9'd0, head};
+  assign queue_entry = entries[read_pointer[5:0] * 12 +: 12];
+  assign write_pointer = write_ptr;
+  assign pushed_work = pushed_work_reg;
+  assign pushed_ctus = pushed_ctus_reg;
+  assign row_last_ctu = in_frame & row_end;
   assign discarded_beats = discard_count;
 
 endmodule

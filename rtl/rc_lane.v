@@ -12,10 +12,12 @@ module rc_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  [70:0] pair,           // spine format from rc_broadcast, bits 70:52 are 0
   /* verilator lint_on UNUSEDSIGNAL */
+  output        qp_change,      // the lane QP reloads at the next edge
+  output        row_end,
   output        sum_valid,
   output [31:0] sum,
   output [5:0]  lane_qp,
-  input         sum_take
+  input         sum_taken
 );
 
   // LANE QP
@@ -53,7 +55,9 @@ module rc_lane #(
   reg  [3:0]  step_reg;
   reg  [14:0] scale_reg;
 
-  wire qp_load = rst | (qp_next != qp_reg);
+  assign qp_change = (qp_next != qp_reg);
+
+  wire qp_load = rst | qp_change;
   wire qp_clk;
 
   rc_clock_gate u_qp_gate (
@@ -273,9 +277,10 @@ module rc_lane #(
     .last_count     (last_count),
     .blk_count      (blk_count),
     .count_row_last (count_row_last),
+    .row_end        (row_end),
     .sum_valid      (sum_valid),
     .sum            (sum),
-    .sum_take       (sum_take)
+    .sum_taken      (sum_taken)
   );
 
 endmodule

@@ -1,13 +1,16 @@
 // Reads finished transform blocks back in reverse diagonal scan, two coefficients a cycle.
 module rc_scan_reader (
-  input          clk,
+  input          clk,           // lanes region
   input          rst,
   input          scan_en,
-  input          desc_valid,
-  output         desc_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  [20:0]  desc,          // bits 20:12 are spare
-  /* verilator lint_on UNUSEDSIGNAL */
+  output         region_open,
+  input  [11:0]  queue_entry,   // array entry at read_pointer
+  input  [6:0]   write_pointer,
+  input  [7:0]   pushed_work,
+  input  [1:0]   pushed_ctus,
+  input          row_last_ctu,
+  output [6:0]   read_pointer,
+  output [7:0]   popped_work,
   input          wr_next,
   input          wr_next_buffer,
   output         rd_en_a,
@@ -16,18 +19,37 @@ module rc_scan_reader (
   input  [127:0] rd_data_a,
   input  [127:0] rd_data_b,
   output [10:0]  reader_work,
-  output         ctu_done,
-  output         ctu_done_buffer,
+  output [1:0]   buffer_releases,
   output         pair_valid,
   output [70:0]  pair           // bits 70:63 are spare and read as 0
 );
 
+  // BURST START
+  // Blocks are read in bursts to keep the region closed between them: at
+  // 384 queued beats, when a finished CTU waits, or in the row's last CTU,
+  // where the drain needs every block read at once. A burst runs until the
+  // head and the array are both empty.
+  localparam [7:0] BURST_WORK = 8'd48;   // units of 8 beats
+
+  reg        reading;           // a burst is in progress
+  reg        head_valid;
+  reg [11:0] head;
+  reg [6:0]  read_ptr;
+  reg [7:0]  popped_work_reg;   // units of 8 beats, wrapping
+  reg [1:0]  popped_ctus;
+
+  wire [7:0] queued_work = pushed_work - popped_work_reg;
+  wire       array_empty = (write_pointer == read_ptr);
+  wire       ctu_waiting = (pushed_ctus != popped_ctus);
+  wire       burst = ~array_empty & ((queued_work >= BURST_WORK) | ctu_waiting | row_last_ctu);
+
   // DESCRIPTOR FIELDS
-  wire       desc_row_last = desc[11];
-  wire       desc_ctu_last = desc[10];
-  wire       desc_buffer = desc[9];
-  wire [1:0] desc_size = desc[8:7];
-  wire [6:0] desc_base = desc[6:0];
+  wire       desc_valid = head_valid;
+  wire       desc_row_last = head[11];
+  wire       desc_ctu_last = head[10];
+  wire       desc_buffer = head[9];
+  wire [1:0] desc_size = head[8:7];
+  wire [6:0] desc_base = head[6:0];
 
   // STATE
   reg        fetch_valid;       // a block is open for reading
@@ -411,17 +433,58 @@ module rc_scan_reader (
       pair_valid_reg <= out_active;
   end
 
+  // HEAD ENTRY
+  // Loaded from the array a cycle after the push at the earliest, and only
+  // in a burst, so a closed region sees no change until the burst starts.
+  wire [1:0] entry_size = queue_entry[8:7];
+  wire [9:0] entry_beats = block_work(entry_size);
+  wire       head_free = ~head_valid | pop;
+  wire       head_load = head_free & ~array_empty & (reading | burst);
+  wire       head_clk;
+
+  rc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load | rst),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    if (rst) begin
+      head <= 12'd0;
+      read_ptr <= 7'd0;
+      popped_work_reg <= 8'd0;
+      popped_ctus <= 2'd0;
+    end else begin
+      head <= queue_entry;
+      read_ptr <= read_ptr + 7'd1;
+      popped_work_reg <= popped_work_reg + {1'b0, entry_beats[9:3]};
+      popped_ctus <= popped_ctus + {1'b0, queue_entry[10]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      reading <= 1'b0;
+    end else begin
+      head_valid <= ~head_free | head_load;
+      reading <= burst | (reading & (head_valid | ~array_empty));
+    end
+  end
+
   // REMAINING WORK
-  // Pairs of every taken block that have not left yet, so the ingest can add
-  // the queued blocks and know how long the reader will stay busy.
+  // Pairs of every block moved out of the array that have not left yet, so
+  // the ingest can add the queued blocks and know how long the reader will
+  // stay busy.
   reg  [10:0] work_reg;
   wire [10:0] work_left = work_reg - {10'd0, out_active};
-  wire [10:0] work_with_block = work_left + {1'b0, block_work(desc_size)};
+  wire [10:0] work_with_block = work_left + {1'b0, entry_beats};
   wire        work_clk;
 
   rc_clock_gate u_work_gate (
     .clk       (clk),
-    .enable    (pop | out_active | rst),
+    .enable    (head_load | out_active | rst),
     .scan_en   (scan_en),
     .gated_clk (work_clk)
   );
@@ -430,33 +493,51 @@ module rc_scan_reader (
     if (rst)
       work_reg <= 11'd0;
     else
-      work_reg <= pop ? work_with_block : work_left;
+      work_reg <= head_load ? work_with_block : work_left;
   end
 
   // CTU RELEASE
   // The CTU's buffer is free once its last read has been issued. The read
-  // register keeps that data, so the next CTU may write straight away.
-  reg ctu_done_reg;
-  reg ctu_done_buffer_reg;
+  // register keeps that data, so the next CTU may write straight away. One
+  // toggle per buffer, against the ingest's claim toggles.
+  reg [1:0] release_toggle;
+
+  wire ctu_done = second_now & fetch_last_group & fetch_ctu_last;
 
   always @(posedge clk) begin
     if (rst) begin
-      ctu_done_reg <= 1'b0;
-      ctu_done_buffer_reg <= 1'b0;
+      release_toggle <= 2'b00;
     end else begin
-      ctu_done_reg <= second_now & fetch_last_group & fetch_ctu_last;
-      ctu_done_buffer_reg <= fetch_buffer;
+      release_toggle[0] <= release_toggle[0] ^ (ctu_done & ~fetch_buffer);
+      release_toggle[1] <= release_toggle[1] ^ (ctu_done & fetch_buffer);
     end
   end
 
+  // REGION OPEN
+  // The lanes run about eight stages behind the pair register, so the region
+  // stays open for a hold-off after the reader's last work instead of
+  // watching every lane's valid bits.
+  reg  [3:0] holdoff;
+
+  wire reader_busy = reading | head_valid | fetch_valid | (fetch_phase != 2'd0) | read_a | read_b |
+                     pipe1_valid | pipe2_valid | upper_wait | upper_ready | out_active | pair_valid_reg;
+
+  always @(posedge clk) begin
+    if (rst | reader_busy)
+      holdoff <= 4'd15;
+    else if (holdoff != 4'd0)
+      holdoff <= holdoff - 4'd1;
+  end
+
   // OUTPUTS
-  assign desc_ready = new_block & early_ok & ~conflict;
+  assign region_open = burst | reader_busy | (holdoff != 4'd0);
+  assign read_pointer = read_ptr;
+  assign popped_work = popped_work_reg;
   assign rd_en_a = read_a;
   assign rd_en_b = read_b;
   assign rd_addr = read_addr;
   assign reader_work = work_reg;
-  assign ctu_done = ctu_done_reg;
-  assign ctu_done_buffer = ctu_done_buffer_reg;
+  assign buffer_releases = release_toggle;
   assign pair_valid = pair_valid_reg;
   assign pair = {8'd0, pair_tag_reg, pair_coef_reg};
 
