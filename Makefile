@@ -158,9 +158,9 @@ ci: model_test
 	$(MAKE) flow_ci
 
 # SCAN
-$(STAMPS)/scan.md5: $(RESULTS)/3_place.odb flow/libraries.tcl flow/scan_stitch.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
+$(STAMPS)/scan.md5: $(RESULTS)/3_place.odb flow/libraries.tcl flow/scan_stitch.tcl flow/sink_order.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
 
-.PHONY: scan scan_sim reset_xcheck clock_report cell_shares
+.PHONY: scan scan_sim reset_xcheck clock_report cell_shares hold_buffers
 
 scan: $(RESULTS)/3_scan.odb
 
@@ -170,7 +170,7 @@ $(RESULTS)/3_scan.odb: $(STAMPS)/scan.md5
 $(RESULTS)/3_scan.v $(RESULTS)/3_scan_chains.txt: $(RESULTS)/3_scan.odb
 
 # CLOCK TREE
-$(STAMPS)/cts.md5: $(RESULTS)/3_scan.odb flow/libraries.tcl flow/cts.tcl constraints/func.sdc $(OBJECTS)/vars_cts.sh
+$(STAMPS)/cts.md5: $(RESULTS)/3_scan.odb flow/libraries.tcl flow/cts.tcl flow/sink_order.tcl constraints/func.sdc $(OBJECTS)/vars_cts.sh
 
 .PHONY: cts
 
@@ -257,6 +257,12 @@ cell_shares: $(CLOCK_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && SHARES_DB=$(CLOCK_DB) SHARES_REPORT=$(REPORTS)/cell_shares.rpt \
 	  openroad -no_init -no_splash -exit scripts/cell_shares.tcl
 
+HOLD_DB ?= $(RESULTS)/6_final.odb
+
+hold_buffers: $(HOLD_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(REPORTS)/hold_buffers.rpt \
+	  openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+
 .PHONY: power_ratio
 
 POWER_NETLIST ?= $(RESULTS)/6_final.v
@@ -273,3 +279,6 @@ own_checks: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# HAND-OFF
+include flow/handoff.mk

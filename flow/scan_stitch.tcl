@@ -163,21 +163,62 @@ dict for {name clock} $flops {
   }
 }
 
-# CHAIN ASSIGNMENT
-# Chains 0 to 2 split the clk flops into three strips of equal count from west to east. Chain 3 takes the ring_clk
-# flops. Each chain runs north through its strip's west half and back south through the east half, so that both of
-# its ends lie near the scan pins on the south edge.
-set core_flops {}
-set ring_flops {}
-dict for {name clock} $flops {
-  if {[dict exists $second_stage $name]} {
+# GATE GROUPS
+# A gate's registers are read from its output net in the same order as the clock-tree stage reads them, and are
+# chained in the order of the shared bisection, so that every clone group of that stage is one run of a chain and
+# only the hops from one group to the next join two leaves.
+source flow/sink_order.tcl
+
+set groups {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [set gated_net [[$inst findITerm GCLK] getNet]] eq "NULL"} {
     continue
   }
-  lassign [[$block findInst $name] getLocation] x y
+  set sinks {}
+  set members {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      set name [[$iterm getInst] getName]
+      if {[dict exists $flops $name] && ![dict exists $second_stage $name]} {
+        lappend members $name
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+  set clocks [lsort -unique [lmap name $members {dict get $flops $name}]]
+  if {[llength $clocks] != 1} {
+    utl::error FLW 210 "gate [$inst getName] clocks registers of $clocks"
+  }
+  set x 0
+  set y 0
+  foreach name $members {
+    lassign [[$block findInst $name] getLocation] member_x member_y
+    incr x $member_x
+    incr y $member_y
+    dict set gated $name [$inst getName]
+  }
+  dict set groups [$inst getName] [list $clocks [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] \
+    [llength $members] $sinks]
+}
+
+# GATE ORDER
+# Chains 0 to 2 split the clk gates into three strips of equal register count from west to east. Chain 3 takes the
+# ring_clk gates. Each chain runs north through its strip's west half and back south through the east half, so that
+# both of its ends lie near the scan pins on the south edge.
+set core_gates {}
+set ring_gates {}
+set core_total 0
+dict for {name group} $groups {
+  lassign $group clock x y count
   if {$clock eq "clk"} {
-    lappend core_flops [list $name $x $y]
+    lappend core_gates [list $name $x $y $count]
+    incr core_total $count
   } else {
-    lappend ring_flops [list $name $x $y]
+    lappend ring_gates [list $name $x $y $count]
   }
 }
 
@@ -210,6 +251,9 @@ proc serpentine {members north} {
 }
 
 proc chain_order {members} {
+  if {[llength $members] < 2} {
+    return [lmap member $members {lindex $member 0}]
+  }
   set members [lsort -integer -index 1 $members]
   set half [expr {[llength $members] / 2}]
   return [concat \
@@ -217,24 +261,253 @@ proc chain_order {members} {
     [serpentine [lrange $members $half end] 0]]
 }
 
-set core_flops [lsort -integer -index 1 $core_flops]
+set strips {{} {} {}}
+set before 0
+foreach member [lsort -integer -index 1 $core_gates] {
+  set count [lindex $member 3]
+  set strip [expr {min(2, int(3.0 * ($before + $count / 2.0) / $core_total))}]
+  lset strips $strip [concat [lindex $strips $strip] [list $member]]
+  incr before $count
+}
+set core_order [concat {*}[lmap strip $strips {chain_order $strip}]]
+set ring_order [chain_order $ring_gates]
+
+# REGISTER ORDER
+# Within a gate, either half of every bisection node may come first, so the run is the shortest path that keeps each
+# node contiguous. For a node, the table holds the shortest path from each sink of one half to each sink of the
+# other, built from its halves' tables at cubic cost. Nodes above exact_limit sinks are ordered by their halves'
+# centres instead, to bound that cost.
+set exact_limit 128
+
+proc sink_point {sink} {
+  global sink_x sink_y
+  return [list $sink_x($sink) $sink_y($sink)]
+}
+
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+proc centre {sinks} {
+  global sink_x sink_y
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + $sink_x($sink)}]
+    set y [expr {$y + $sink_y($sink)}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# A node is {sinks low high table}. The table maps "a b" to {length u w}, where u ends the half that holds a and w
+# starts the half that holds b. A single sink has length 0 to itself.
+proc path_node {sinks} {
+  global sink_x sink_y
+  if {[llength $sinks] == 1} {
+    return [list $sinks {} {} [dict create "$sinks $sinks" {0 {} {}}]]
+  }
+  lassign [bisect_sinks $sinks] low_sinks high_sinks
+  set low [path_node $low_sinks]
+  set high [path_node $high_sinks]
+  dict for {key value} [lindex $low 3] {
+    lappend from([lindex $key 0]) [lindex $key 1] [lindex $value 0]
+  }
+  dict for {key value} [lindex $high 3] {
+    lappend into([lindex $key 1]) [lindex $key 0] [lindex $value 0]
+  }
+
+  set table [dict create]
+  foreach a $low_sinks {
+    foreach w $high_sinks {
+      set best Inf
+      foreach {u length} $from($a) {
+        set length [expr {$length + abs($sink_x($u) - $sink_x($w)) + abs($sink_y($u) - $sink_y($w))}]
+        if {$length < $best} {
+          set best $length
+          set best_u $u
+        }
+      }
+      set reach($w) [list $best $best_u]
+    }
+    foreach b $high_sinks {
+      set best Inf
+      foreach {w length} $into($b) {
+        set length [expr {[lindex $reach($w) 0] + $length}]
+        if {$length < $best} {
+          set best $length
+          set best_w $w
+        }
+      }
+      set best_u [lindex $reach($best_w) 1]
+      dict set table "$a $b" [list $best $best_u $best_w]
+      dict set table "$b $a" [list $best $best_w $best_u]
+    }
+  }
+  return [list $sinks $low $high $table]
+}
+
+proc node_walk {node first last} {
+  lassign $node sinks low high table
+  if {[llength $sinks] == 1} {
+    return $sinks
+  }
+  lassign [dict get $table "$first $last"] length u w
+  if {$first in [lindex $low 0]} {
+    return [concat [node_walk $low $first $u] [node_walk $high $w $last]]
+  }
+  return [concat [node_walk $high $first $u] [node_walk $low $w $last]]
+}
+
+proc gate_path {sinks entry target} {
+  global exact_limit
+  if {[llength $sinks] > $exact_limit} {
+    lassign [bisect_sinks $sinks] first second
+    if {[distance $entry [centre $second]] < [distance $entry [centre $first]]} {
+      lassign [list $second $first] first second
+    }
+    set path [gate_path $first $entry [centre $second]]
+    return [concat $path [gate_path $second [sink_point [lindex $path end]] $target]]
+  }
+
+  set node [path_node $sinks]
+  set best Inf
+  dict for {key value} [lindex $node 3] {
+    lassign $key first last
+    set length [expr {[distance $entry [sink_point $first]] + [lindex $value 0] +
+      [distance [sink_point $last] $target]}]
+    if {$length < $best} {
+      set best $length
+      set ends $key
+    }
+  }
+  return [node_walk $node {*}$ends]
+}
+
+# Each gate's run is entered from the end of the run before it and leaves toward the next gate's centre.
+proc gate_runs {gates entry finish} {
+  global groups flops second_stage block sink_x sink_y
+  set runs {}
+  for {set index 0} {$index < [llength $gates]} {incr index} {
+    set sinks [lindex [dict get $groups [lindex $gates $index]] 4]
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sink_x($iterm) sink_y($iterm)
+    }
+    set target $finish
+    if {$index + 1 < [llength $gates]} {
+      set target [lrange [dict get $groups [lindex $gates [expr {$index + 1}]]] 1 2]
+    }
+    set run {}
+    foreach iterm [gate_path $sinks $entry $target] {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $flops $name] && ![dict exists $second_stage $name]} {
+        lappend run $name
+      }
+    }
+    set entry [[$block findInst [lindex $run end]] getLocation]
+    lappend runs $run
+  }
+  return $runs
+}
+
+# Registers without a gate go onto the nearest leaf in the clock-tree stage. Each one is put at the boundary between
+# two runs of its clock where it adds the least wire, so that no run is broken, and those that share a boundary are
+# chained nearest first.
+proc insert_ungated {runs ungated} {
+  global block
+  if {[llength $runs] == 0} {
+    return [chain_order [lmap name $ungated {list $name {*}[[$block findInst $name] getLocation]}]]
+  }
+  set ends {}
+  foreach run $runs {
+    set first [[$block findInst [lindex $run 0]] getLocation]
+    lappend ends [list $first [[$block findInst [lindex $run end]] getLocation]]
+  }
+  set waiting {}
+  foreach name $ungated {
+    set here [[$block findInst $name] getLocation]
+    set best 0
+    set best_cost [distance $here [lindex $ends 0 0]]
+    for {set boundary 1} {$boundary <= [llength $runs]} {incr boundary} {
+      set previous [lindex $ends [expr {$boundary - 1}] 1]
+      set cost [distance $here $previous]
+      if {$boundary < [llength $runs]} {
+        set next [lindex $ends $boundary 0]
+        set cost [expr {$cost + [distance $here $next] - [distance $previous $next]}]
+      }
+      if {$cost < $best_cost} {
+        set best $boundary
+        set best_cost $cost
+      }
+    }
+    dict lappend waiting $best $name
+  }
+
+  set order {}
+  for {set boundary 0} {$boundary <= [llength $runs]} {incr boundary} {
+    if {[dict exists $waiting $boundary]} {
+      set left [dict get $waiting $boundary]
+      set here [expr {$boundary == 0 ? [lindex $ends 0 0] : [lindex $ends [expr {$boundary - 1}] 1]}]
+      while {[llength $left] > 0} {
+        set nearest [lindex [lsort -real -index 0 [lmap name $left {
+          list [distance $here [[$block findInst $name] getLocation]] $name
+        }]] 0 1]
+        lappend order $nearest
+        set left [lsearch -all -inline -exact -not $left $nearest]
+        set here [[$block findInst $nearest] getLocation]
+      }
+    }
+    if {$boundary < [llength $runs]} {
+      lappend order {*}[lindex $runs $boundary]
+    }
+  }
+  return $order
+}
+
+set core_ungated {}
+set ring_ungated {}
+dict for {name clock} $flops {
+  if {[dict exists $gated $name] || [dict exists $second_stage $name]} {
+    continue
+  }
+  if {$clock eq "clk"} {
+    lappend core_ungated $name
+  } else {
+    lappend ring_ungated $name
+  }
+}
+
+proc pin_location {port} {
+  global block
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+set core_runs [gate_runs $core_order [pin_location "scan_in\[0\]"] [pin_location "scan_out\[2\]"]]
+set ring_runs [gate_runs $ring_order [pin_location "scan_in\[3\]"] [pin_location "scan_out\[3\]"]]
+set core_flops [insert_ungated $core_runs $core_ungated]
+set ring_flops [insert_ungated $ring_runs $ring_ungated]
+
+# CHAIN ASSIGNMENT
+# The clk order is cut into three chains of equal length, and a cut inside a run costs no hop between leaves.
+# Synchronizer first stages go directly ahead of their second stages, and a chain that would end on a capture flop
+# ends on its last other flop instead.
+foreach variable {core_flops ring_flops} {
+  dict for {first second} $second_stage {
+    set position [lsearch -exact [set $variable] $second]
+    if {$position >= 0} {
+      set $variable [linsert [set $variable] $position $first]
+    }
+  }
+}
+
 set total [llength $core_flops]
 set chains {}
 for {set chain 0} {$chain < 3} {incr chain} {
-  set first [expr {$chain * $total / 3}]
-  set last [expr {($chain + 1) * $total / 3 - 1}]
-  lappend chains [chain_order [lrange $core_flops $first $last]]
+  lappend chains [lrange $core_flops [expr {$chain * $total / 3}] [expr {($chain + 1) * $total / 3 - 1}]]
 }
-lappend chains [chain_order $ring_flops]
+lappend chains $ring_flops
 
 for {set chain 0} {$chain < 4} {incr chain} {
-  dict for {first second} $second_stage {
-    set position [lsearch -exact [lindex $chains $chain] $second]
-    if {$position >= 0} {
-      lset chains $chain [linsert [lindex $chains $chain] $position $first]
-    }
-  }
-
   set order [lindex $chains $chain]
   set position [expr {[llength $order] - 1}]
   while {[dict exists $captures [lindex $order $position]]} {
@@ -331,7 +604,30 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 repair_design
+
+# The flops are held in place while the new buffers are legalized, because the chains follow the bisection of their
+# present locations and the clock-tree stage bisects them again.
+set held {}
+dict for {name clock} $flops {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held [list $inst {*}[$inst getLocation]]
+  }
+}
 detailed_placement
+set moved 0
+foreach flop $held {
+  lassign $flop inst x y
+  $inst setPlacementStatus PLACED
+  if {[$inst getLocation] ne [list $x $y]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  utl::error FLW 211 "legalization moved $moved scan flops"
+}
+puts "Scan flops held in place during legalization: [llength $held]"
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -375,19 +671,25 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set wire 0
   set longest 0
   set previous {}
+  set changes 0
+  set previous_gate ""
   foreach name $traced {
     puts $record $name
     set here [[$block findInst $name] getLocation]
+    set gate [expr {[dict exists $gated $name] ? [dict get $gated $name] : $name}]
     if {$previous ne ""} {
       set link [expr {abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
       set wire [expr {$wire + $link}]
       set longest [expr {max($longest, $link)}]
+      incr changes [expr {$gate ne $previous_gate}]
     }
     set previous $here
+    set previous_gate $gate
   }
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "Chain %d on %s: %d flops, %d inversions, %.0f um between flops, longest link %.1f um" \
-    $chain $clocks [llength $traced] $inversions [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}]]
+  puts [format "Chain %d on %s: %d flops, %d inversions, %.0f um between flops, longest link %.1f um, %d gate changes" \
+    $chain $clocks [llength $traced] $inversions [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}] \
+    $changes]
 }
 foreach entry $excluded {
   puts $record "excluded [join $entry { }]"
