@@ -2,198 +2,548 @@
 maracaibo-rc integration notes
 ==============================
 
-``maracaibo_rc`` is one flat hard macro, placed once in each of the encoder's two encode
-pipelines. Both placements use the same views. Coefficients from the transform stage enter on the
-west edge, the entropy-coder links are on the east edge, the clock, resets and register ring are
-on the north edge, and the scan ports are on the south edge. Port fields and timing are given in
-the maracaibo-rc interface document.
+``maracaibo_rc`` is one flat hard macro of 182.412 x 123.12 um. The encoder chip holds two
+instances, one in each encode pipeline, and both are placed from the same views. Coefficients from
+the transform stage enter on the west edge, the entropy-coder links are on the east edge, the
+clocks, resets and register ring are on the north edge, and the scan ports are on the south edge.
+Port fields and cycle timing are given in the maracaibo-rc interface document, and reset and
+clock behaviour in the maracaibo-rc specification.
 
-Clocks and resets
-=================
+The figures in these notes come from run B of the first full pass (r07 B), and each is marked
+with its run. They will be renewed after the closure run.
+
+Pins
+====
+
+Signal pins are on M4 on the east and west edges and on M5 on the north and south edges. The
+``clk`` pin is on the north edge 1.98 um from the northwest corner, where the encoder's clock
+spine taps it (the specification allows 5 um). The table below was printed from the final
+database of r07 B by ``scripts/pin_table.tcl`` (``make pin_table``). Locations are pin centres in
+um, counted from the west end of the north and south edges and from the south end of the east and
+west edges. A bus gives the span of its bits, and the LEF gives every bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
 
-   * - Pin
-     - Placement
-     - Requirement at the boundary
+   * - Port
+     - Width
+     - Direction
+     - Side
+     - Layer
+     - Location (um)
    * - ``clk``
-     - North edge, within 5 um of the northwest corner
-     - 941 ps in ``func``, 10 ns in scan shift. Tapped from the encoder's spine. Insertion from
-       the pin to any flop or SRAM clock pin is at most 350 ps and skew at most 80 ps at SS, to
-       match the neighbouring blocks.
-   * - ``ring_clk``
-     - North edge
-     - 10 ns, asynchronous to ``clk``. Also the shift clock of scan chain 3.
+     - 1
+     - input
+     - north
+     - M5
+     - 1.98
    * - ``rst_n``
-     - North edge
-     - Active low, asserted asynchronously, at least 4 ``clk`` cycles. Release may be
-       asynchronous, because the block synchronizes it. The pin must reach the synchronizer
-       within one core period.
+     - 1
+     - input
+     - north
+     - M5
+     - 9.95
+   * - ``ring_out_data``
+     - 8
+     - output
+     - north
+     - M5
+     - 90.30 to 91.93
+   * - ``ring_in_data``
+     - 8
+     - input
+     - north
+     - M5
+     - 90.40 to 91.55
+   * - ``ring_in_valid``
+     - 1
+     - input
+     - north
+     - M5
+     - 90.97
    * - ``ring_rst_n``
-     - North edge
-     - Active low, asserted asynchronously, at least 4 ``ring_clk`` cycles. Independent of
-       ``rst_n``.
+     - 1
+     - input
+     - north
+     - M5
+     - 91.74
+   * - ``ring_out_valid``
+     - 1
+     - output
+     - north
+     - M5
+     - 92.03
+   * - ``ring_clk``
+     - 1
+     - input
+     - north
+     - M5
+     - 92.12
+   * - ``s_cmd_data``
+     - 48
+     - input
+     - west
+     - M4
+     - 57.28 to 64.76
+   * - ``s_coef_tlast``
+     - 1
+     - input
+     - west
+     - M4
+     - 57.37
+   * - ``s_cmd_ready``
+     - 1
+     - output
+     - west
+     - M4
+     - 57.56
+   * - ``s_coef_tdata``
+     - 32
+     - input
+     - west
+     - M4
+     - 57.76 to 65.63
+   * - ``s_coef_tuser``
+     - 8
+     - input
+     - west
+     - M4
+     - 58.24 to 73.88
+   * - ``s_coef_tready``
+     - 1
+     - output
+     - west
+     - M4
+     - 59.58
+   * - ``s_cmd_valid``
+     - 1
+     - input
+     - west
+     - M4
+     - 64.86
+   * - ``s_coef_tvalid``
+     - 1
+     - input
+     - west
+     - M4
+     - 65.82
+   * - ``m_dec_data``
+     - 40
+     - output
+     - east
+     - M4
+     - 57.95 to 65.15
+   * - ``s_bits_data``
+     - 32
+     - input
+     - east
+     - M4
+     - 58.04 to 64.76
+   * - ``s_bits_valid``
+     - 1
+     - input
+     - east
+     - M4
+     - 59.96
+   * - ``m_dec_valid``
+     - 1
+     - output
+     - east
+     - M4
+     - 62.56
+   * - ``s_bits_ready``
+     - 1
+     - output
+     - east
+     - M4
+     - 64.38
+   * - ``m_dec_ready``
+     - 1
+     - input
+     - east
+     - M4
+     - 64.96
+   * - ``scan_in``
+     - 4
+     - input
+     - south
+     - M5
+     - 60.64 to 60.92
+   * - ``scan_en``
+     - 1
+     - input
+     - south
+     - M5
+     - 90.97
+   * - ``scan_out``
+     - 4
+     - output
+     - south
+     - M5
+     - 91.07 to 91.36
 
-Either reset may be applied alone at any time. The ring keeps its registers through a core reset,
-and the core keeps its active configuration through a ring reset. Every transfer in flight at the
-edge where a reset is asserted is lost, and no port accepts a transfer while its logic is in
-reset.
+Clocks
+======
 
-Ports and budgets
-=================
+``clk`` runs at 941 ps in ``func`` and 10 ns in scan shift. ``ring_clk`` runs at 10 ns in both
+modes and is asynchronous to ``clk``. Every register and SRAM clock pin is reached through the
+block's own tree, so the chip delivers each clock to its pin only.
 
-Every port is registered beside its pin, and no path runs combinationally from an input port to
-an output port. The budgets below are the part of the ``clk`` period taken outside the block,
-counted from the mean clock arrival at the port registers. The block is timed with a
-``BUFx4_ASAP7_75t_R`` driver on every input and 10 fF on every output.
+We give the arrival of the clock edge at the register and SRAM clock pins, counted from the clock
+pin, for balancing against the neighbouring blocks. The latest and earliest sinks and the skew come
+from our own clock check (late arrivals with the 5% derate), and the mean comes from the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Latest sink (ps)
+     - Earliest sink (ps)
+     - Skew (ps)
+     - Mean (ps)
+     - Run
+   * - ``clk``
+     - SS
+     - 304.3
+     - 215.7
+     - 88.6
+     - 238.9
+     - r07 B
+   * - ``clk``
+     - FF
+     - 199.1
+     - 139.2
+     - 59.9
+     - 152.6
+     - r07 B
+   * - ``ring_clk``
+     - SS
+     - 182.4
+     - 144.6
+     - 37.8
+     - 148.2
+     - r07 B
+   * - ``ring_clk``
+     - FF
+     - 105.2
+     - 84.3
+     - 20.9
+     - 87.4
+     - r07 B
+
+The insertion delay is within the specification's 350 ps. The skew of ``clk`` at SS is 8.6 ps
+over its 80 ps limit and is an open item of the block. The slowest sinks sit behind split clock
+gates in the controller at the east edge.
+
+The neighbours' registers should be clocked at the block's mean arrival, not at its pin, because
+the port budgets count from that mean. The registers on port paths sit within 36 ps of the mean
+of ``clk`` at SS (sign-off, r07 B).
+
+Port budgets
+============
+
+Every port is registered beside its pin, and no path runs combinationally from an input to an
+output. A budget is the part of the period that is spent outside the block. It counts from the
+mean clock arrival at the block's registers, with minimum delays of 0, a ``BUFx4_ASAP7_75t_R``
+driver on every input and 10 fF on every output.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Ports
      - Edge
-     - Input and output delay
-   * - Coefficients, ``s_coef_*``
-     - West, middle band
-     - 376 ps
-   * - Frame commands, ``s_cmd_*``
-     - West, middle band
-     - 470 ps
-   * - Row bit counts, ``s_bits_*``
-     - East, middle band
-     - 424 ps
-   * - Decisions, ``m_dec_*``
-     - East, middle band
-     - 424 ps
-   * - Register ring, ``ring_*``
+     - ``func``
+     - ``shift``
+   * - Coefficients
+     - ``s_coef_*``
+     - West
+     - 376 ps on ``clk``
+     - 4 ns on ``clk``
+   * - Frame commands
+     - ``s_cmd_*``
+     - West
+     - 470 ps on ``clk``
+     - 4 ns on ``clk``
+   * - Row bit counts and decisions
+     - ``s_bits_*``, ``m_dec_*``
+     - East
+     - 424 ps on ``clk``
+     - 4 ns on ``clk``
+   * - Register ring
+     - ``ring_in_*``, ``ring_out_*``
      - North
      - 5 ns on ``ring_clk``
-   * - Scan, ``scan_*``
+     - 5 ns on ``ring_clk``
+   * - Scan chains 0 to 2, scan enable
+     - ``scan_in[2:0]``, ``scan_out[2:0]``, ``scan_en``
      - South
-     - 4 ns in shift (40% of 10 ns)
+     - 376.4 ps on ``clk``
+     - 4 ns on ``clk``
+   * - Scan chain 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - South
+     - 4 ns on ``ring_clk``
+     - 4 ns on ``ring_clk``
+
+The shift budgets are 40% of the 10 ns shift period. In ``func`` the scan ports get 40% of the
+core period, although ``scan_en`` is held low there.
+
+To turn a budget into a time at the pins, add the mean arrival of the clock. At SS a coefficient
+beat must therefore reach the west pins within 238.9 + 376 = 614.9 ps of the ``clk`` edge at the
+clock pin, and an output is valid at the pin no later than 941 - 28 - 424 + 238.9 = 727.9 ps after
+it, with 28 ps of setup uncertainty. With the Liberty models the top level needs no such sums,
+because their port arcs include the block's clock tree.
+
+Resets
+======
+
+``rst_n`` resets the core on ``clk`` and ``ring_rst_n`` the ring node on ``ring_clk``. Both are
+active low and assert asynchronously at the pin. Each is released through a two-flop
+synchronizer in its own domain, so release may come at any time. The pin must reach its
+synchronizer within one core period (941 ps), which the SDC bounds without a hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Every unit on ``clk``, the outstanding decisions, pending and active frame command and
+       the active configuration
+     - Ring node and its registers, SRAM contents
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Ring node, its registers (to reset values) and the status copy
+     - Everything on ``clk``, the active configuration included
+
+Either reset may be asserted alone and at any time.
+
+* A core reset alone loses every transfer in flight at the edge where it is asserted. Afterwards
+  ``s_cmd_ready`` stays low until the core has a fresh configuration copy from the ring (about
+  100 ns), beats are discarded up to the next ``frame_first`` beat, and counts for older
+  decisions are dropped. The ring keeps every register written so far.
+* A ring reset alone returns every ring register to its reset value and cuts the packet in
+  flight. The core keeps running on its active configuration and takes the reset values at the
+  next frame start, after the next copy.
 
 Register ring
 =============
 
 The node is addressed by hop count, not by a strapped address, so the two instances are
 identical. The ring master reaches the first node after it with hop 0, the second with hop 1,
-and so on. Each node adds one ``ring_clk`` cycle to every byte, and a response travels the rest
-of the ring back to the master. The chip's ring order therefore fixes which hop value reaches
+and so on. Each node delays every byte by one ``ring_clk`` cycle, and a response travels the rest
+of the ring back to the master. The chip's ring order therefore decides which hop value reaches
 which pipeline, and software must use the same order.
 
-Configuration written on the ring is applied at the next frame start. A write is certain to take
-effect at a frame if it completes at least 100 ns before that frame's first beat is offered.
-``FULLNESS`` and ``COUNTERS`` are copies from the core, refreshed about every 100 ns.
+Configuration written on the ring is applied at the next frame start. A write takes effect at a
+frame if its last byte reaches the node at least 100 ns before that frame starts. ``FULLNESS``
+and ``COUNTERS`` are copies from the core and are at most one handshake round old.
 
-Encoder sequence
-================
+What the encoder must do
+========================
 
-#. Program the registers that differ from their reset values. The defaults work as they are.
-#. Offer the frame command. ``s_cmd_ready`` rises once the core holds a configuration copy, about
-   100 ns after a core reset.
-#. Stream the frame, with ``frame_first`` (TUSER bit 5) set on its first beat only. The command
-   may arrive after that beat, which is held until the command has been accepted.
-#. Offer the next command at any time during the frame. It is accepted two cycles after the
-   current frame has started.
-#. Take one decision per row on ``m_dec_*``, and return one bit count per decision on
-   ``s_bits_*``.
+* Offer a frame command for every frame and stream the frame with ``frame_first`` (TUSER bit 5)
+  on its first beat only. The command may come after that beat, which is held until the command
+  has been accepted.
+* Take one decision per row on ``m_dec_*`` and return exactly one count per transferred decision
+  on ``s_bits_*``, in decision order, with the decision's tag in bits 31:22. A count offered in
+  the cycle of its decision's transfer is dropped.
+* Hold a count while ``s_bits_ready`` is low. It can stay low for up to 19 cycles while the
+  block divides the history ratio.
+* Never skip a count. A missing count blocks the booking of every later one, and only a core
+  reset recovers.
+* Toggle ``epoch`` (command bit 47) after every core reset, because the frame parity restarts at
+  0, and do not hold counts across a second core reset.
+* Restart the stream at a frame's first beat after a core reset. Beats of the cut frame that are
+  still offered are accepted and discarded.
 
-Counts
-------
-
-* Counts return in decision order, exactly one for each transferred decision, with bits 31:22
-  echoing the decision's tag ``{epoch, parity, row}``.
-* A count is matched from the cycle after its decision's transfer. A count offered in the same
-  cycle is dropped.
-* Up to 32 decisions may be outstanding. When all 32 are in use, the block stalls its input at
-  the next row end until a count returns. This is about eleven rows more than 4K120 needs.
-* A count that is never returned cannot be skipped. Every later count is dropped, the input stops
-  at a row end once the table is full, and only a core reset recovers.
-* Between two counts ``s_bits_ready`` is low for up to 19 cycles while the history ratio is
-  divided, so the coder must be able to hold a count that long.
-
-After a core reset
-------------------
-
-* Toggle ``epoch`` (command bit 47) in every command after each core reset. The parity restarts
-  at 0, so without the epoch a late count from before the reset could match a new decision.
-* Counts still owed from before the reset may be returned or dropped. The block discards them
-  either way. They must not be held across a second core reset, because the epoch then repeats.
-* Restart the stream at a frame's first beat, marked with ``frame_first``. Beats of the cut frame
-  that are still offered are accepted and discarded, so the source never needs to withdraw a
-  beat.
-* The history restarts, so the first frame after a reset uses a ratio of 1.0 on every row.
+Up to 32 decisions may be outstanding, which is about eleven rows more than 4K120 needs. When all
+32 are in use, the input stalls at the next row end until a count returns.
 
 Scan
 ====
 
-There are four chains. Chains 0 to 2 shift on ``clk`` and chain 3 on ``ring_clk``, both at
-100 MHz in shift mode. ``scan_en`` opens every clock gate and holds every SRAM ``ce_in`` low, so
-shift never writes an array. ``scan_en`` must be low in functional operation. The chains are
-stitched after placement, so the RTL drives ``scan_out`` with 0 and only the netlist and the
-layout views carry the chains.
+Each instance has four chains, stitched by placement after synthesis. The RTL drives
+``scan_out`` with 0, and only the netlist and the layout views carry the chains. Scan shift runs
+at 100 MHz on both clocks. ``scan_en`` opens every clock gate and holds every SRAM ``ce_in`` low,
+so shift never writes an array. ``scan_en`` must be low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+     - Output polarity
+     - Run
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 2,560
+     - same
+     - r07 B
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 2,562
+     - same
+     - r07 B
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 2,561
+     - inverted
+     - r07 B
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``ring_clk``
+     - 380
+     - same
+     - r07 B
+
+Every scan flop (``SDFHx1``) has only an inverting output, so the polarity at ``scan_out`` follows
+the number of inversions along the chain, which the chain record of the scan stage counts. The
+four flops of the two reset synchronizers have no scan twin and are on no chain. No chain mixes
+clocks.
 
 Power
 =====
 
-All figures are at SS, 0.63 V, 100 C, with the activity of the named bench run. Static IR drop is
-limited to 3% per rail inside the block, with 2.5 mW drawn by every SRAM at once. The drop of
-the chip grid above the block adds to this, so the chip's own budget must leave room for the
-block's 3%.
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. The grid is built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - Rails under every row
+   * - M5, M6
+     - Straps of 0.12 and 0.288 um at a 10.8 um pitch, and M5 straps over each SRAM's M4 supply
+       pins
+   * - M7
+     - Straps of 0.544 um at a 21.6 um pitch
+   * - M8
+     - Horizontal straps of 1.6 um at a 21.6 um pitch, 5 for VDD and 6 for VSS
+   * - M9
+     - Vertical straps of 1.6 um at a 21.6 um pitch, 8 for each supply, from 2.151 to 120.969 um
+
+The M9 straps are the supply pins of the database. The LEF gives the M8 straps as supply pins as
+well, so that the chip grid can join the block on either layer. Signals never use M8 or M9, and
+the LEF obstructs M1 to M7 over the whole block.
+
+The sign-off's static IR drop inside the block, fed at every M9 strap, is 2.42% (15.3 mV) on VDD
+and 1.88% (11.8 mV) on VSS against the specification's 3% per rail (r07 B). The worst point is at
+the root clock buffer near the northwest corner. The run drew 25.1 mW on the workload at SS. Of
+this, 18.4 mW is SRAM power, 3.4 mW from the SRAM's own view and 2.5 mW added for every SRAM as
+active. The chip grid's drop down to the M9 straps adds to the block's own, so the chip's budget
+must leave room for it.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Activity
      - Standard-cell power
      - Ratio to full load
      - Limit
-   * - Full load, two coefficients every cycle
-     - ``workload``
-     - not yet measured
+     - Run
+   * - Full load, two coefficients every cycle (``workload``)
+     - 6.847 mW
      - 100%
      -
-   * - 4K30 input rate
-     - ``rate4k30``
-     - not yet measured
-     - not yet measured
+     - r07 B
+   * - 4K30 input rate (``rate4k30``)
+     - 2.900 mW
+     - 42.4% (miss)
      - 35%
-   * - Idle, configured, no beats
-     - ``idle``
-     - not yet measured
-     - not yet measured
+     - r07 B
+   * - Idle, configured, no beats (``idle``)
+     - 2.089 mW
+     - 30.5% (miss)
      - 15%
-   * - Static IR drop, worst rail
-     -
-     - not yet measured
-     -
-     - 3%
+     - r07 B
 
-Figures that rest on the typical-only SRAM view are estimates.
+Standard-cell figures are at SS, 0.63 V, 100 C with the named bench run's activity. The SRAM
+power rests on the SRAM's typical-only model, so it is an estimate, and so are the total power
+and the IR drop that include it.
+
+Two instances on the chip
+=========================
+
+The two instances are identical, and nothing inside the block tells them apart. The integrator
+must keep the following apart between them.
+
+* Clock taps. Each ``clk`` pin gets its own tap from the spine at its northwest corner, balanced
+  to the neighbours of its own pipeline. The two taps need not be balanced to each other,
+  because no ``clk`` path joins the instances. The ring joins them on ``ring_clk`` only, with
+  5 ns budgets at each end.
+* Core resets. Each pipeline's ``rst_n`` must reach only its own instance, so that one pipeline
+  can be reset alone.
+* Ring order. Both nodes sit on the register ring, and their order on it sets the hop value of
+  each pipeline. Software must address them in the chip's ring order. A shared ``ring_rst_n``
+  resets the configuration of both pipelines.
+* Scan chains. The eight chains are joined to the chip's test access separately, or end to end
+  only with chains of the same clock. Chains 0 to 2 shift on ``clk`` and chain 3 on ``ring_clk``,
+  so chain 3 of either instance must never be joined to a ``clk`` chain.
 
 Hand-off views
 ==============
 
-``make views`` builds every view from a clean checkout and the installed tools. The views are not
-kept in the repository.
+``make handoff`` builds every view from the final database of ``make signoff`` into
+``build/handoff``, and then loads each view in the tool that would use it. The target fails when
+a load fails. The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Final layout of ``maracaibo_rc``, SRAMs by reference
-   * - LEF
-     - Abstract with pin shapes and obstructions
-   * - Liberty
-     - Timing model of the block's ports
-   * - Netlist
-     - Verilog of the routed design with scan chains and clock tree
-   * - SPEF
+     - Corner and mode
+   * - ``maracaibo_rc.gds``
+     - Final layout, SRAMs by reference
+     -
+   * - ``maracaibo_rc.lef``
+     - Abstract with signal pins on M4 and M5, supply pins on M8 and M9, obstructions on M1 to M7
+     -
+   * - ``maracaibo_rc.v``
+     - Routed netlist with scan chains and clock tree, without fill and tap cells
+     -
+   * - ``maracaibo_rc_ss.lib``
+     - Timing model of the ports, with extracted parasitics and propagated clocks
+     - SS, 0.63 V, 100 C, ``func``
+   * - ``maracaibo_rc_ff.lib``
+     - Timing model of the ports, with extracted parasitics and propagated clocks
+     - FF, 0.77 V, 0 C, ``func``
+   * - ``maracaibo_rc_ss.spef``, ``maracaibo_rc_ff.spef``
      - Extracted parasitics of the routed design
-   * - SDC
-     - ``func`` and ``shift`` constraints of the block
+     - SS and FF
+   * - ``maracaibo_rc_func.sdc``, ``maracaibo_rc_shift.sdc``
+     - Clocks at the ports, port budgets and exceptions with their reasons
+     - ``func`` and ``shift``
+
+Notes on the views:
+
+* ASAP7 has one set of extraction rules, so the two SPEF files carry the same parasitics. Only
+  the cell views differ between the corners.
+* Each timing model is written in a session with only its own corner loaded, and from constraints
+  without input drivers or derates, so that the top level applies its own. The models carry the
+  clock tree as its shortest and longest path: 179.2 and 273.8 ps for ``clk`` and 116.9 and
+  162.7 ps for ``ring_clk`` at SS, and 120.0 and 182.8 ps and 70.4 and 95.2 ps at FF (rising
+  edge, no derate, r07 B). The models have no supply pins, and the LEF carries them.
+* The SDC files name the register nearest the mean clock arrival as ``-reference_pin`` of every
+  budget, so they are read with the netlist, not with the models. In ``shift`` that register and
+  its mean are taken over the ungated registers only (249.2 ps for ``clk`` at SS, r07 B), because
+  OpenSTA passes no clock edge through a clock gate whose test enable is held high.
+* The SRAM has only a typical view. No port arc passes through an SRAM, because every port is
+  registered beside its pin.
