@@ -53,7 +53,8 @@ Plan review
        TUSER within the cycle, leaving 161 ps from pin to pin.
      - medium
      - Drain only at the last beat of each Cb block of the row's last CTU, with a registered
-       ``s_coef_tready`` and a fixed threshold of 134 unread beats. At most 384 stall cycles a row.
+       ``s_coef_tready`` and a fixed threshold of unread beats (134, and 137 since the holding
+       register of DR-14 takes two beats more). At most 384 stall cycles a row.
      - ``drain``: stall at most 384 a row, latency at most 170. Sign-off timing shows no path
        from ``s_coef_tuser`` to ``s_coef_tready``.
    * - DR-5

@@ -297,7 +297,7 @@ A command is transferred when ``s_cmd_valid`` and ``s_cmd_ready`` are both high 
 since the reset, and holds no pending command. It falls for at least the cycle after a
 transfer. The command stays pending until its frame starts, and ``s_cmd_ready`` rises again two
 cycles after that start. One command is consumed per frame. After a core reset the first
-configuration copy arrives within about 100 ns (15 quiet cycles and one handshake round), and
+configuration copy arrives within about 100 ns (31 quiet cycles and one handshake round), and
 ``s_cmd_ready`` stays low until then.
 
 Decision
