@@ -292,3 +292,77 @@ shown with a failing case and fixed in the specification before the RTL changed.
        the specification so that the drain bound and the queue size hold.
      - ``rate4k30`` with 8x8 and 4x4 blocks in its mix, own power script. ``workload``
        throughput at least 1.9 and latency at most 170, ``drain`` stall at most 384 a row.
+
+Review of the region-gate specification
+=======================================
+
+The specification of the region gates departs from the plan in six places: ``rc_history`` stays
+on the root clock, a transfer at a pin (and the frame-start request and a lane's row end) opens
+its region in the same cycle, the reader takes every block at once in a row's last CTU, the
+command holding register is the pending command, the crossing's request side stays on the root
+clock, and lane sums and buffer claims use toggle pairs. The changed sections were read once more
+against the requirements alone, without the RTL or the plan. No fault was shown in the gate
+timing, the reset lengths, the latency and drain bounds, throughput, the clock-gating setup check
+or scan shift. The faults below were shown by working cases by hand, and none was simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The power section called 32% SLVT a budget, but 50,000 cells at 32% SLVT leak about
+       1.3 mW at SS 100 C, above the whole idle budget of 1.03 mW, and would put 4K30 at about
+       44% of full load.
+     - medium
+     - The 32% is stated as the customer's cap only. The leakage budget is derived from the first
+       full pass (about 0.7 mW, SLVT on at most a tenth of the cells), and leakage is recovered
+       by Vt swap on slack.
+     - Own SLVT share script and own power script at SS 100 C.
+   * - DR-18
+     - In a row's last CTU the reader starts once per block, so the claim that a CTU costs
+       about two burst starts whatever its mix fails there. With an all-4x4 last CTU at width 4
+       the lanes run 36% of the time, 3.16 mW by the specification's own pessimistic model.
+     - medium
+     - The 4K30 derivation gives the last-CTU cost per block mix and a second estimate from run
+       B's split of data and tree power (at most about 2.1 mW, 30%). The last-CTU rule is kept,
+       because it holds the drain stall at 384, and is reworked only if the measured 4K30 ratio
+       misses.
+     - ``rate4k30`` with 8x8 and 4x4 blocks in its mix, own power script.
+   * - DR-19
+     - A core reset cuts a configuration request. With 15 quiet cycles after the reset, the
+       core could raise a new request before the stale acknowledge of the old one reached it,
+       take that acknowledge as the answer, and reload the status while the ring copied it.
+     - low
+     - No change. The RTL keeps the request low for 31 cycles (29 ns) after the reset ends. A
+       stale acknowledge rises at most three ring cycles after the last ring edge that saw the
+       request, and reaches the core two cycles later, before the quiet time ends, so the core
+       waits for it to fall. The specification now gives 31 cycles.
+     - ``reset_sweep`` (both resets across every cycle of a transfer).
+   * - DR-20
+     - The drain text let the unread count settle at 136, but with ``s_coef_tready`` low for
+       one more cycle it can settle at 137, one above the interface's figure.
+     - low
+     - The latency budget holds at 137 too (164 cycles against 170). The bench measures the
+       stall and the latency directly.
+     - ``drain`` (stall at most 384 a row), ``workload`` (latency at most 170).
+   * - DR-21
+     - The lanes' hold-off was justified as twice the pipeline depth, but the depth from the
+       pair register to the hold register is 14 stages, so 16 edges leave a margin of 2. The
+       lane stages' valid bits do not open the region, so a deeper lane would strand a row's
+       sums in a closed region and the frame hold would then wait for ever.
+     - low
+     - The specification states the depth and the margin, and that a deeper lane needs a
+       longer hold-off. The RTL is unchanged.
+     - Every bench run compares lane sums with the model.
+   * - DR-22
+     - A count that arrives in the cycle after its decision's transfer would match the new
+       entry if the entry were written at the transfer edge, though the interface drops it.
+     - low
+     - The entry is written one edge after the transfer, as the RTL does, and the specification
+       says so.
+     - ``counts``.
