@@ -83,6 +83,9 @@ Units
      - Wrappers for the SRAM with its clock gate, the ICG with test enable, the two-flop
        synchronizer and the reset synchronizer.
      - Every macro, gate and synchronizer sits behind one of these.
+   * - ``rc_region_gate`` (3)
+     - Enable flop and clock gate at the root of one clock region (see Clock gating).
+     - Instances ``u_ingest_region``, ``u_lanes_region`` and ``u_control_region``.
 
 ``LANES`` is 4. Lane ``i`` works at offset ``i - floor((LANES - 1) / 2)``, so the four lanes cover
 -1 to +2. ``LANES`` may lie between 4 and 8, and everything below is written for any value in that
@@ -281,7 +284,7 @@ frame whose height leaves k quarter rows in it (k = 4 for a full row).
 #. Decision word. Estimate ``min(C_sel >> 4, 0xFFFFF)`` in bits, QP ``qp_sel``, offset
    ``qp_sel - bqp``, row ``r``, frame parity and epoch.
 #. Fullness. ``F = clamp(F + C_sel - T16, 0, B16)``.
-#. Outstanding entry. When the decision is accepted on the link, an entry
+#. Outstanding entry. One edge after the decision is accepted on the link, an entry
    ``{tag, E_sel, C_sel, excluded = 0}`` is added, with the tag ``{epoch, parity, r}``. The RTL
    stores ``E_sel`` and the ratio ``R`` of the row (58 bits an entry) and recomputes ``C_sel``
    exactly for the oldest entry on an idle multiplier, which gives the same results.
@@ -337,19 +340,26 @@ command and arranges for the next frame to get parity 0.
 Flow control
 ============
 
-Inside a row the input runs at one beat a cycle. Three rules stall it, and ``s_coef_tready`` is a
-register, so it never depends on an input in the same cycle.
+Inside a row the input runs at one beat a cycle. Beats enter a two-entry holding register beside
+the pins, and ``s_coef_tready`` is a register that is high while the second entry will be free
+after the edge. It never depends on an input or on the ingest's state in the same cycle. Three
+rules stop the ingest from taking beats out of the holding register, and the input stalls once
+both entries are full.
 
 * Frame-boundary hold. A frame's first beat is taken into a CTU buffer only after the previous
   frame's last decision has left. Every per-frame value (command fields, ring configuration, history bank and
   lane QPs) changes at that single point, so every unit sees one set per frame.
-* Row-end drain. At the last beat of each Cb block of a row's last CTU, ``s_coef_tready`` is held
-  low until at most 134 beats are unread, the lanes' hold registers are free, and the
-  outstanding table, counting the decision in progress, has an entry free for this row. A beat
-  is unread from its transfer until its pair leaves the scan reader. When all three conditions
-  already hold at that beat, the input does not stall.
-* Buffers. The input also stalls when the descriptor queue is full or when the next CTU buffer
+* Row-end drain. At the last beat of each Cb block of a row's last CTU the drain starts, and
+  from the next cycle the ingest takes no beat until at most 136 beats will be unread, the lanes'
+  hold registers are free, and the outstanding table, counting the decision in progress, has an
+  entry free for this row. A beat is unread from its transfer until its pair leaves the scan
+  reader. When all three conditions already hold at that beat, the ingest does not stop.
+* Buffers. The ingest also stops when the descriptor queue is full or when the next CTU buffer
   has not yet been read out.
+
+The drain, the frame hold and the buffer checks are levels formed from registers of the regions
+that release them, so a release is seen whenever the ingest is clocked, and the ingest is
+clocked while a beat is held.
 
 After a core reset, and between frames, a beat without ``frame_first`` is discarded with
 ``s_coef_tready`` high and counted in ``COUNTERS``. The marked beat is held until its frame can
@@ -368,6 +378,41 @@ most 512 cycles after a 32x32 block. If that backlog is followed by 4x4 blocks, 
 takes 8 beats, 512 / 8 = 64 finished blocks wait for the reader. With one entry of slack the
 queue has 65 entries and never stalls the input in mid-row.
 
+The queue is split between the two regions that change it. The ingest holds the 64-entry array,
+its write pointer and two counters of what it has pushed, the work in units of 8 beats and the
+number of descriptors that end a CTU. The reader holds the head entry with its valid bit, the
+read pointer and the same two counters of what it has moved from the array into the head. The
+pointers are 7 bits wide, so the array is empty when they are equal and full when they differ in
+bit 6 alone. The queued work is the difference of the two work counters, formed without a
+register. A push is seen by the reader in the cycle after it, and the head is loaded from the
+array, never straight from the ingest.
+
+Read bursts
+-----------
+
+The reader does not read each block as soon as it finishes. It starts a burst when the queue is
+not empty and one of the following holds, and then moves every queued block into reading, back
+to back, until the head and the array are both empty.
+
+* The array holds at least 384 beats of work (48 units).
+* The array holds a descriptor that ends a CTU.
+* The row's last CTU is being written, which covers every row-end drain.
+
+A burst is started by a flag in the reader (``reading``), so the head is loaded only while it is
+set or being set. Each start costs about 32 cycles of the lanes' clock (opening the region, read
+latency, the pipeline tail and the 16-cycle hold-off). Reading every block at once would keep
+the lanes open 26% of the time at 4K30 on a CTU of 12 blocks and 88% on an all-4x4 CTU. With the
+rules above a CTU costs about two starts whatever its block mix.
+
+The threshold is bounded by the drain. While the reader waits, fewer than T queued beats and
+the block that crosses the threshold are unread. That block is at most 16x16 (128 beats),
+because a CTU with a 32x32 luma block starts with it, and the previous CTU's end has already
+started a burst that either runs on or has emptied the queue. The backlog then stays within the
+512 beats of a 32x32 block if T - 1 + 128 <= 512, so T is at most 385, and we use 384, half a
+CTU. In the row's last CTU the reader takes every block as it finishes. Otherwise a later Cb
+block of that CTU could find up to T unread beats after the first drain and stall the input
+again. With these rules the drain bound, the queue size and the latency budget below hold.
+
 Outstanding decisions
 ---------------------
 
@@ -384,9 +429,12 @@ Decision latency
 ----------------
 
 The decision must leave at most 170 cycles after the row's last beat is accepted, with
-``m_dec_ready`` high. When that beat is accepted at most 134 beats are unread (see Drain bound),
+``m_dec_ready`` high. When that beat is accepted at most 136 beats are unread (see Drain bound),
 and the reader sends one pair a cycle. If the reader is idle instead, it starts on the final Cr
-block (at most 16x16, 128 beats) 6 cycles after that block's last write, which again gives 134.
+block (at most 16x16, 128 beats) at most 8 cycles after that block's last write, which again
+gives 136. Two of the 8 cycles come from the region gates. The head is loaded from the array in
+the cycle after the push, and a closed lanes region needs one more edge to open. The controller
+is opened by the lanes' row end in the same cycle, so it adds no cycle.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +442,7 @@ block (at most 16x16, 128 beats) 6 cycles after that block's last write, which a
    * - Step
      - Budget, cycles
    * - Unread beats at the row's last beat, read at one pair a cycle (front)
-     - 134
+     - 136
    * - Pair register (front)
      - 1
    * - Spine register
@@ -404,9 +452,9 @@ block (at most 16x16, 128 beats) 6 cycles after that block's last write, which a
    * - Controller: ratio, correction, scores, choice, output register
      - 12
    * - Total
-     - 161
+     - 163
    * - Margin to the specification's 170
-     - 9
+     - 7
 
 The testbench reports the worst latency among rows whose decision saw ``m_dec_ready`` high from
 the row's last beat to the handshake.
@@ -416,20 +464,27 @@ Drain bound
 
 At one beat a cycle the number of unread beats holds still while the reader sends a pair every
 cycle, and each stall cycle lowers it by one. It grows only while the reader waits, and the reader
-waits only when no finished block is left, so at most the 512 beats of one 32x32 block are then
-unread. The reader needs 6 cycles from a block's last write to its first pair, and 6 more beats
-arrive in that time. The count is therefore never above 512 + 6 = 518.
+waits only when no finished block is left or the queued work is below the burst threshold, so
+at most the 512 beats of one 32x32 block are then unread (see Read bursts). The reader needs at
+most 8 cycles from a block's last write to its first pair, and 8 more beats arrive in that time.
+The count is therefore never above 512 + 8 = 520.
 
-The drain compares the count as it will stand after the current cycle with 134, so it stalls
-exactly the excess. The first drain of a row's last CTU stalls at most 518 - 134 = 384 cycles. A
+The drain ends when the count as it will stand after the current cycle is at most 137 (138
+while ``s_coef_tready`` is low). The ingest resumes in the next cycle, in which
+``s_coef_tready`` is still low, so one more pair leaves before the next beat enters and the
+count settles at 136. The stall at the pin is thus exactly the excess over 136, and the first
+drain of a row's last CTU stalls at most 520 - 136 = 384 cycles. A
 CTU with more than one Cb block has luma blocks of at most 16x16 (128 beats), and a CTU with a
-32x32 luma block has only one Cb block. Once the count is at most 134, the reader can therefore
-only wait for a block of at most 128 beats, which brings the count back to at most 128 + 6 = 134,
-and every later Cb block of the CTU passes without a stall. The stall is thus at most 384 cycles
-a row when the output links are not backpressured.
+32x32 luma block has only one Cb block. In the row's last CTU the reader takes every block as it
+finishes, so once the count is at most 136 the reader can only wait for a block of at most
+128 beats, which brings the count back to at most 128 + 8 = 136, and every later Cb block of the
+CTU passes without a stall. The stall is thus at most 384 cycles a row when the output links are
+not backpressured.
 
-The limit is the final block's 128 beats plus its 6 cycles to the first pair, so the drain never
-makes a row's last pair later than an idle reader would.
+The limit is the final block's 128 beats plus its 8 cycles to the first pair, so the drain never
+makes a row's last pair later than an idle reader would. The holding register moves the stall at
+the pin one cycle later at both ends, because two beats are accepted after the drain starts and
+the ingest takes a beat out of the register before ``s_coef_tready`` rises again.
 
 Throughput
 ----------
@@ -494,10 +549,15 @@ too. No port accepts a transfer while the logic behind it is in reset.
 The minimum lengths are enough for the following reasons.
 
 * The synchronizer asserts its output as soon as the pin falls and releases it two edges after
-  the pin rises. A 4-cycle pulse therefore gives every register at least five clock edges in
-  reset, and one edge clears any of them, gated or not.
+  the pin rises. A 4-cycle pulse therefore gives every register on the root clock at least five
+  clock edges in reset.
+* A region gate needs two edges to open. Its enable flop takes the reset at the first of those
+  five edges, and the gate passes the others, so every flop inside a region sees at least four
+  edges in reset. Stage-gate enables include the reset, and one edge clears any register, gated
+  or not.
 * No pipeline or state machine needs more than that one edge. Data registers behind a cleared
-  valid bit need no reset of their own.
+  valid bit need no reset of their own. The holding registers' valid bits and ready registers
+  are on the root clock and clear at the first edge.
 * Neither reset has to span a cycle of the other clock. After ``rst_n`` the core keeps its request
   low for 15 ``clk`` cycles and then waits for the ring's acknowledge to drop before it asks
   again, so a core reset may cut any phase of a transfer. After ``ring_rst_n`` the acknowledge is
@@ -524,9 +584,13 @@ one four-phase handshake.
    ``config_hold`` follows the shadow registers only while ``ack`` is low and either the
    synchronized ``req`` is low or the ring side is in reset, so it is frozen from then on.
 #. The core sees the synchronized ``ack``, copies ``config_hold`` into its received set, marks
-   it valid and drops ``req``.
+   it valid and drops ``req``. The received set is in the control region, so the copy waits for
+   an edge that reaches it, one cycle after the synchronized ``ack`` rises when the region was
+   closed.
 #. The ring side drops ``ack`` when ``req`` has gone low. The core waits for the synchronized
-   ``ack`` to fall and at least 15 cycles after ``req`` fell, then starts again.
+   ``ack`` to fall and at least 31 cycles (29 ns) after ``req`` fell, then starts again. The ring
+   side can still act on the old request for two ``ring_clk`` cycles (20 ns), so a request cut
+   short by ``rst`` is never answered after the status has reloaded.
 
 The loop runs all the time. Each holding register is stable for at least two cycles of the
 receiving clock before it is sampled, so the multi-bit values need no synchronizer of their own.
@@ -535,11 +599,157 @@ The received set becomes active at the next frame start.
 Clock gating
 ------------
 
-Every register group with a load enable is behind an ``rc_clock_gate``, one per lane stage and
-per unit stage, with about 32 flops on each gate. Flops that must run every cycle
-(synchronizers, port registers, valid bits) may stay ungated. The SRAM clocks are gated inside
-``rc_sram``. At least 92% of flops must sit behind a gate, and we aim at 96% because idle power
-needs it (see Power).
+The core clock is gated at two levels. A region gate sits at the first branch of each of three
+clock regions, and below it every register group with a load enable is behind a stage gate, one
+per lane stage and per unit stage, with about 32 flops on each. Flops without a load enable
+(valid bits, state machines) are clocked by their region gate directly. The SRAM clocks are
+gated inside ``rc_sram`` by their own ``ce`` and hang on the root clock beside the region gates.
+Every gate is an ``rc_clock_gate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Region
+     - Contents
+     - Open while
+   * - ingest
+     - ``rc_ingest`` except its holding register: stream position, frame size, word assembly
+       and the CTU buffer writes, the descriptor array with its write pointer and push
+       counters, the buffer claims, the row-end drain, the frame-start request and the discard
+       counter.
+     - A beat is transferred at the pin in this cycle or is held, a word write is pending, or
+       a drain is in force whose end condition holds.
+   * - lanes
+     - ``rc_scan_reader`` with the queue's read side and the buffer releases, the read-data
+       registers of both CTU buffers, ``rc_broadcast`` and every ``rc_lane``.
+     - A burst may start (see Read bursts), the reader holds work (``reading``, head, open
+       block, reads, read data, group or pair registers), the hold-off runs, or a lane's QP
+       differs from the one its base QP gives. The hold-off keeps the region open for 15
+       cycles after the reader last held work, so the lanes get 16 more edges for the 14 stages
+       from the pair register to the hold register (spine and lane). A deeper lane needs a
+       longer hold-off, because the lane stages' valid bits do not open the region.
+   * - control
+     - ``rc_controller`` except its count holding register, ``rc_ratio_div``, the active frame
+       parameters and the frame-start acknowledge in ``rc_frame_cmd``, and the received and
+       active configuration in ``rc_config_cdc``.
+     - A frame start is requested or being requested, a count is transferred at the pin or
+       held, lane sums wait or a row ends in the lanes in this cycle, a configuration copy is
+       ready, a decision is offered, or any take, row phase, table push, head reload, head
+       recompute, count booking, divide, frame switch or history clear is in progress.
+
+Every region is also open while ``rst`` is asserted. The rest of the core is on the root clock:
+the reset synchronizers, the three region enable flops, the holding registers of the three
+input links, the core's request, quiet counter, acknowledge synchronizer and status holding
+register in ``rc_config_cdc``, ``rc_history`` with its written-row counts, and the SRAM gates.
+``rc_history`` keeps its own stage gates. Its requests are one-cycle pulses from control-region
+flops, and the region is clocked on both edges that bound such a pulse.
+
+``rc_region_gate`` holds an ungated enable flop, ``enable_q``, loaded with ``open | rst`` at
+every root edge, and one ``rc_clock_gate`` (``u_gate``) driven by it. When ``open`` is true in
+the cycle that ends with edge e, the enable flop is set at e and the region's flops are clocked
+at edge e + 1. A closed region thus needs two edges to open. The flop's output, ``enabled``, is
+high in exactly those cycles whose closing edge reaches the region. The enable flops are leaves
+of the root clock like the other ungated flops, so only the wire from each to its gate crosses to
+the gate's earlier clock, and the gate's clock-gating setup check is timed in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Instance
+     - Enable flop
+     - Gated clock
+   * - ``u_ingest_region``
+     - ``u_ingest_region.enable_q``
+     - ``u_ingest_region.u_gate.u_icg``
+   * - ``u_lanes_region``
+     - ``u_lanes_region.enable_q``
+     - ``u_lanes_region.u_gate.u_icg``
+   * - ``u_control_region``
+     - ``u_control_region.enable_q``
+     - ``u_control_region.u_gate.u_icg``
+
+A region is kept right while its clock is off by the following rules.
+
+* Every state bit sits in the region that changes it. Where another region must see a change,
+  each side keeps its own pointer, counter or toggle, and the difference is formed without a
+  register.
+* A region closes only from an idle fixed point, at which one more edge would change none of its
+  flops. Its open condition covers every valid bit and every pending change of state, so it is
+  clocked on every edge from the one that leaves the fixed point until it is back.
+* An event that a region drives into logic outside it (the pop of a holding register, the
+  acknowledge of a request, the take of another region's level) is qualified with that region's
+  ``enabled``, because the region acts on it only at an edge that reaches it.
+* An event into a region is a level that stays until the region acknowledges it with such an
+  event. A closed region that sees the level opens two edges later and acts then.
+* A transfer at the coefficient or count pin, the ingest's frame-start request and the lanes' row
+  end also open their region in the same cycle, so the region acts in the next cycle as an
+  ungated one would, and these add no cycles at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Between regions
+     - Values
+     - Form
+   * - Ingest to lanes
+     - Descriptor array, write pointer, pushed work and CTU ends, last CTU of the row, the
+       word being written (``wr_next``)
+     - Registers of the ingest, ``wr_next`` qualified
+   * - Lanes to ingest
+     - Read pointer, moved work and CTU ends, reader work, buffer releases
+     - Registers of the reader
+   * - Ingest to control
+     - Frame-start request
+     - Toggle, acknowledged by a toggle in ``rc_frame_cmd``
+   * - Lanes to control
+     - Row sums
+     - One toggle per lane, taken by a toggle in the controller
+   * - Control to ingest
+     - ``room``, ``frame_done``
+     - Registers of the controller
+   * - Control to lanes
+     - Base QP, weights, deadzone
+     - Registers, which change only at a frame start while the lanes are empty
+
+Each input link has a holding register on the root clock. Its data sits behind its own stage
+gate, its valid bits are ungated, and its ready is a register formed from its own valid bits
+alone, so a closed region never lets a second transfer overwrite the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 42 30
+
+   * - Link
+     - Entries
+     - Ready register
+     - Emptied by
+   * - Coefficients
+     - 2
+     - High while the second entry will be free after the edge
+     - The ingest taking a beat
+   * - Frame command
+     - 1
+     - High while the entry will be empty after the edge and a configuration copy has been
+       received
+     - The frame start
+   * - Row bit count
+     - 1
+     - High while the entry will be empty after the edge
+     - The controller, when it has finished with the count
+
+The two coefficient entries keep one beat a cycle at full rate. The command entry is the pending
+command, which only the frame start consumes, so it needs no wake term of its own. The count
+entry stays full until the count is booked or dropped, so ``s_bits_ready`` keeps the timing given
+in the maracaibo-rc interface document.
+
+``scan_en`` drives the test enable of every region gate and every stage gate, so shift clocks
+every flop. At least 92% of flops must sit behind a gate, and we aim at 96% because idle power
+needs it (see Power). Flops clocked by a region gate count as gated. The ungated ones are the
+enable flops, the holding registers' valid bits and ready registers, the synchronizers and a few
+control flops of the ring node, the crossing and the history.
 
 Scan
 ----
@@ -670,12 +880,16 @@ Clock tree
 
 The clock pin is within 5 um of the northwest corner, where the encoder's spine taps it. The root
 buffer is at the north end of buffer A's channel. The tool builds the tree from the pin through
-the gates, with clock wires estimated on M5 and BUFx12 buffers. ICGs are placed beside their
-flops with at most about 40 flops on each, and the SRAM clock pins join the register tree behind
-their own gates. Clock buffers and ICGs may be SLVT to shorten the insertion delay.
+the gates, with clock wires estimated on M5 and BUFx12 buffers. The root drives the three region
+gates, the six SRAM gates and the ungated flops, including the region enable flops. Each region
+gate drives its region's stage gates and the flops that its region clocks directly. Stage gates
+are placed beside their flops with at most about 40 flops on each, and each region gate near
+the middle of its region, where it takes the place of one buffer stage of the subtree. Clock
+buffers and ICGs may be SLVT to shorten the insertion delay.
 
-The farthest flops are in the controller and history near the east edge, about 145 um east and
-up to 110 um south of the root buffer. The budget at SS is as follows.
+The farthest flops are in the controller near the east edge, about 145 um east and up to 110 um
+south of the root buffer. Every path to a stage-gated flop now passes two ICGs. The budget at SS
+is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -688,9 +902,15 @@ up to 110 um south of the root buffer. The budget at SS is as follows.
      - About 25 um on M5 and the root BUFx12, in buffer A's channel
      - 45
    * - Trunk
-     - Root to the farthest ICG, about 250 um, five BUFx12 stages
-     - 165
-   * - ICG
+     - Root to a region gate, three BUFx12 stages
+     - 85
+   * - Region gate
+     - ICG driving its region's subtree, about 40 ps at SS
+     - 40
+   * - Region subtree
+     - Region gate to the farthest stage gate, two buffer stages
+     - 40
+   * - Stage gate
      - 40 flops and their wire, about 30 fF. ICGx4 at SS takes 37 ps at 11.5 fF and 81 ps at
        46 fF
      - 70
@@ -707,10 +927,21 @@ up to 110 um south of the root buffer. The budget at SS is as follows.
      - The specification's insertion limit
      - 350
 
-Skew must stay within 80 ps at every flop and SRAM clock pin. The ICG load bound matters most
-here, since an ICG at 11.5 fF and one at 46 fF differ by 45 ps before any wire mismatch. Our own
-script measures insertion and skew after clock tree synthesis and on the routed database, at SS
-and FF.
+Root to the farthest stage gate, region gate included, keeps the first pass's 165 ps
+(85 + 40 + 40). Run B of the first pass measured 212.5 ps for that segment against 165 ps,
+because gates split for slew added loads to their leaf buffers, so the trunk must be brought
+back to its budget with the region gates in it. The SRAM gates and the ungated flops have no
+region gate in their path, and the tool balances them to the stage-gated leaves.
+
+Skew must stay within 80 ps at every flop and SRAM clock pin, the enable flops included. The ICG
+load bound matters most here, since an ICG at 11.5 fF and one at 46 fF differ by 45 ps before any
+wire mismatch. Our own script measures insertion and skew after clock tree synthesis and on the
+routed database, at SS and FF.
+
+A region gate is clocked about 200 ps ahead of the leaves, while its enable flop is a leaf. The
+enable path from the flop to the gate therefore has about 941 - 200 - 28 ps less the gate's
+setup, roughly 680 ps at SS, for a wire and no logic. The open logic in front of the enable flop
+gets a full cycle from the leaf flops that feed it.
 
 Power
 =====
@@ -744,10 +975,87 @@ as an LVT one.
      - At most 32% of cells, LVT unrestricted
 
 Logic is mapped to LVT and RVT, with SLVT only where a path needs it, and leakage is recovered from
-slack after timing closes. At the SLVT limit, 50,000 cells leak about 1.3 mW at SS 100 C. With 8%
-of flops ungated, and the upper tree running, idle comes to about 2.1 mW against 12 to 15 mW at
-full load, which is 14 to 18%. This is why we aim at 96% gated flops and keep SLVT to the paths
-that need it. At TT the same design would appear to pass.
+slack after timing closes. At the SLVT limit, 50,000 cells would leak about 1.3 mW at SS 100 C,
+more than the whole idle budget below, so the 32% is the customer's cap and not a budget. The
+first full pass leaked 0.48 mW with no SLVT cell, and the idle budget leaves about 0.7 mW for
+leakage, which allows SLVT on no more than about a tenth of the cells. At TT the same design
+would appear to pass, since leakage at SS is about seven times that at TT.
+
+Budgets from the first full pass
+--------------------------------
+
+Run B of the first full pass drew 6.847 mW at full load, so idle may take 15% of it, 1.03 mW, and
+the 4K30 run 35%, 2.40 mW. With stage gates alone it measured the following (standard cells,
+SS, 100 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power, mW
+     - Share of full load
+     - Limit
+   * - Full load
+     - 6.847
+     -
+     -
+   * - Idle
+     - 2.089
+     - 30.5%
+     - 15%
+   * - 4K30
+     - 2.900
+     - 42.4%
+     - 35%
+
+Of the idle figure, the clock tree above the stage gates took 1.386 mW (80 buffers 1.03 mW and
+636 gate clock pins 0.36 mW) and leakage 0.48 mW. The stage gates stop the registers but not the
+tree above them, so no change of enables alone can reach 15%. At 4K30 a row is always in flight,
+so a single gate at the root that closes only between rows would stay open and leave 4K30 as it
+was. The region gates stop the tree above the stage gates of each region.
+
+Idle then runs only the trunk above the region gates and the flops on the root clock. We expect
+about 0.48 mW of leakage, 0.15 mW of trunk and 0.10 mW of root flops, about 0.75 mW or 11% of
+full load.
+
+At 4K30 (0.176 beats a cycle) a CTU arrives every 768 / 0.176 = 4,364 cycles. The lanes region
+runs for its 768 reads and about two burst starts of 32 cycles, (768 + 2 x 32) / 4,364 = 19% of
+the time. In the row's last CTU the reader takes every block at once, so that CTU pays one start
+a block: 26% for 12 blocks, 53% for 48 blocks of 8x8 and 88% for 96 blocks of 4x4. A row four
+CTUs wide then averages 21%, 27.5% and 36%. With
+about 0.2 mW for the ingest and control regions, 4K30 comes to about
+0.75 + 0.20 x (6.85 - 0.75) + 0.2 = 2.2 mW, or 32% of full load. This charges all of the
+full-load dynamic power to the time the lanes are open, which is pessimistic. From run B's own
+split, 4K30 less idle is 0.81 mW of data activity, and the region trees take about 1.24 mW times
+their open share, so even an all-4x4 row four CTUs wide comes to at most about 2.1 mW (30%). The
+margin to 35% is thin either way, so the 4K30 power run includes 8x8 and 4x4 blocks, and leakage
+recovery on slack and fewer hold buffers both count.
+
+In RTL simulation of the bench runs, the region gates were enabled for the following shares of
+the cycles in each run's power window. These are activity figures, not power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Ingest
+     - Lanes
+     - Control
+   * - ``idle``
+     - 0%
+     - 0%
+     - 3.1%
+   * - ``rate4k30``
+     - 41%
+     - 22%
+     - 3.2%
+   * - ``workload``
+     - 99%
+     - 96%
+     - 3.3%
+
+The control region opens about every 100 ns for the configuration copy, which accounts for
+its share in ``idle``.
 
 Verification
 ============
