@@ -280,5 +280,12 @@ own_checks: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
+# FORMAL
+# Equivalence proofs of the surviving history mutants. Any result but the expected one fails.
+.PHONY: formal
+
+formal:
+	python3 formal/run_formal.py --work $(abspath $(BUILD))/formal
+
 # HAND-OFF
 include flow/handoff.mk
