@@ -817,15 +817,36 @@ Floorplan
 Core size
 ---------
 
-The die is a 3:2 rectangle, wide east-west, at 54% starting utilization of cells plus macros.
-The first estimate was about 6,500 um2 of standard cells.
+The die is a 3:2 rectangle, wide east-west, sized for 54% starting utilization of cells plus
+macros. The first estimate was about 6,500 um2 of standard cells.
 
 * Macros: 6 x 16.72 x 42.0 = 4,213 um2.
 * Core area: (6,500 + 4,213) / 0.54 = 19,840 um2.
 * At 3:2: width = sqrt(1.5 x 19,840) = 172.5 um, height = 115.0 um.
 
-The core is recomputed from the cell area of the first synthesis with the same rule, and the
-figures below scale with it.
+The first full pass applied the same rule to the synthesized four-lane netlist, 7,212.5 um2 of
+cells and 4,213.4 um2 of macros. That gave (7,212.5 + 4,213.4) / 0.54 = 21,159 um2, which was
+rounded to 440 rows of 0.27 um and 3,298 sites of 0.054 um. A margin of 40 sites (2.16 um) on
+every side gives the die.
+
+The outline is now frozen at these figures, and the floorplan takes them as given. A new netlist
+changes the utilization and never the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Die
+     - 182.412 x 123.12 um, 22,458.6 um2
+     - At most 22,460 um2
+   * - Core
+     - 178.092 x 118.8 um, lower left corner at (2.16, 2.16) um
+     -
+   * - Placed utilization of the core, cells plus macros
+     - 57% in the first full pass
+     - At most 70%
 
 Placement
 ---------
@@ -834,19 +855,49 @@ Placement
   A0 and B0 are flush with the west edge with pins east. A1 and B1 face them with pins west. Each
   pair's channel is 20 um wide, which leaves 16 um of rows after the 2 um halo on each side,
   above the 14 um that a tap row needs. A pair spans 16.72 + 20 + 16.72 = 53.4 um.
-* Middle band. Between the pairs, 115 - 2 x 42 = 31 um high, sit the west pin registers,
+* Middle band. Between the pairs, 118.8 - 2 x 42 = 34.8 um high, sit the west pin registers,
   ``rc_ingest`` and ``rc_scan_reader``.
-* Spine. ``rc_broadcast`` runs north-south just east of the buffers.
-* Lanes. ``LANES`` horizontal stripes fill the middle of the die, quantizers at their west ends
-  and estimators at their east ends.
-* East. ``rc_controller`` sits in the middle band. The history SRAMs are flush with the
-  northeast and southeast corners with pins facing west, and the east pins are in the middle
-  band.
+* Spine. The ``rc_broadcast`` register sits at the east end of the middle band. Its outputs run
+  north-south along a 2.16 um column, kept free of lane cells between the halo of A1 and B1 and
+  the lanes, to the west end of every lane.
+* Lanes. Each lane is placed in a horizontal stripe of its own across the middle of the die (see
+  Lane stripes below). The lane's input registers are at the west end of the stripe, the
+  quantizers fill its west and middle, the statistics are at its east end, and the estimator lies
+  along the edge of the stripe nearer the middle of the die.
+* East. ``rc_controller`` fills the space between the lane stripes and the history SRAMs and
+  reaches into the east middle band. The history SRAMs are flush with the northeast and southeast
+  corners with pins facing west, and the east pins are in the middle band.
 * North and south. The ring node sits near the ring pins on the north edge. The scan ports are on
   the south edge.
 
 Every macro is flush with the edges it touches, so no row segment narrower than 14 um remains
 beside a macro.
+
+Lane stripes
+------------
+
+The lanes' clock subtree, below one region gate, is only compact if each lane's registers stay
+together. Each lane is therefore fenced in an exclusive placement region during global and
+detailed placement. The stripes are stacked north to south in lane order over the full core
+height, and every stripe spans the same columns.
+
+* Height: (118.8 - 3 x 1.08) / 4 = 28.89 um, or 107 rows, with a 1.08 um channel (four rows)
+  between stripes.
+* Width: the largest lane at global placement holds 822.3 um2 of cells, and at 55% utilization
+  that gives 822.3 / 0.55 / 28.89 = 51.8 um.
+* West edge: 55.6 um (east edge of A1 and B1) + 2 um halo + 2.16 um spine column = 59.8 um, so the
+  stripes end at 111.6 um. The controller has about 50 um from there to the history SRAMs' halo.
+
+The sizes are found by query, so a different ``LANES`` or lane size gives new stripes with the
+same rule. At 55% the global placer counts the stripes as 61.5% full, because it adds an
+allowance for pin density, and its target density is 62%. The stripes cannot be made much smaller
+without raising the target density.
+
+A cell that connects only to one lane, such as the tie cell of eight scan inputs, joins that lane.
+A buffer that timing repair puts inside a stripe joins the lane of that stripe. The fences are
+removed once the cells are legal, because the clock, hold and scan buffers that later stages add
+belong to no lane and the legalizer would push them out of the stripes. Later legalization only
+moves cells that overlap new ones, so the stripes are expected to remain.
 
 Pins
 ----
@@ -861,11 +912,11 @@ Pins
    * - West, middle band
      - Coefficients, frame command
      - 43 + 50 = 93
-     - 31 um, one pin every 0.33 um on M4
+     - 24.8 um, 5 um clear of each SRAM, one pin every 0.27 um on M4
    * - East, middle band
      - Bit counts, decisions
      - 34 + 42 = 76
-     - 31 um, one pin every 0.41 um
+     - 24.8 um, one pin every 0.33 um
    * - North
      - ``clk``, ``rst_n``, ring
      - 2 + 20 = 22
@@ -1078,7 +1129,9 @@ been accepted, with the lag L fixed per case.
    * - ``idle``
      - Configured and waiting, no beats. Activity for idle power.
    * - ``rate4k30``
-     - 4K30 input rate (about 0.176 beats a cycle) on frames 4 CTUs wide.
+     - 4K30 input rate (0.176 beats a cycle, spread evenly) on two frames 4 CTUs wide and two
+       rows high, with 364 4x4, 57 8x8, 27 16x16 and 8 32x32 blocks. Gives the activity for
+       4K30 power.
    * - ``backpressure``
      - Random gaps on every link, ``m_dec_ready`` low for several row times, late commands.
    * - ``frames``
@@ -1104,6 +1157,38 @@ been accepted, with the lag L fixed per case.
    * - ``counts``
      - Unmatched and stale counts, counts in the same cycle as a decision, a count in the first
        cycle after reset, and both ``COUNTERS`` fields held at 255.
+   * - ``gates``
+     - Items aimed at the cycle in which a region gate closes, one cycle later in each trial:
+       beats in groups of four with a gap of 0 to 23 cycles after the first, the last beat of
+       each CTU held back 40 to 59 cycles, counts 0 to 6 cycles after their decisions (alone,
+       after a stray count, or followed by the next frame's command), and commands 0 to 9 cycles
+       after ``s_cmd_ready`` rises. Stray counts every 7 to 9 cycles while configuration copies
+       cross. ``rst_n`` at four points with different gates closed and ``ring_rst_n`` with the
+       core idle, each followed by a beat, a command and a count from the first cycle after it.
+       Drains and a room stall that end during a pause of the source, and a frame whose first
+       beat comes after the frame may start.
+
+The bench sees only the ports, so it also runs on the netlists. A second top,
+``maracaibo_rc_gates_tb``, holds the bench and probes the three region enable flops, the
+synchronized acknowledge of the configuration crossing and the lanes' row sums.
+``tb/gate_probe.sh`` runs it on the RTL for ``gates`` and ``rate4k30``. It stays out of the
+sign-off configuration, because mutants are simulated on a flattened netlist where these names
+do not exist. The probe top fails a run in the following cases.
+
+* A lane's row sum differs from the model's.
+* A region gate is closed although ``rst_n`` was asserted before the previous edge.
+* The ingest gate opens with no beat at the pin outside a drain.
+* In ``gates``, some kind of aimed item never met its gate. An item meets the gate when it is
+  taken at the edge at which the gate closes, or at the edge that ends the first closed cycle.
+  For the lanes, the held beat of one trial must keep the gate open and the beat of the trial
+  one cycle later must find it closed.
+* In ``gates``, no core reset found one of the gates closed, the ring reset did not find the
+  control gate closed, or a drain, a room stall or a frame hold was never released with the
+  ingest gate closed.
+
+The probe top also prints the share of cycles in which each gate was open while beats were
+offered. In ``rate4k30`` the lanes gate was open 22.5% of that time, against about 21% in the
+power estimate, and the ingest gate 41.7%.
 
 Every run prints the worst decision latency. Our own scripts cover what the ``signoff`` command
 does not measure: clock insertion and skew, the gated-flop and SLVT shares, idle and 4K30 power

@@ -16,37 +16,13 @@ source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 
 # CORE SIZE
-# The core holds the synthesized cells and the macros at the starting utilization, at 3:2 wide east-west.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-
-set site [[lindex [[$block getDataBase] getLibs] 0] findSite $::env(PLACE_SITE)]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set margin [expr {40 * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-puts [format "Cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+# The outline is frozen, so a new netlist changes the utilization and never the die.
+set margin $::env(CORE_MARGIN)
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 
 initialize_floorplan \
-  -die_area [list 0 0 $die_width $die_height] \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
@@ -54,6 +30,8 @@ source $::env(MAKE_TRACKS)
 # MACROS
 # Buffer A sits on the north edge and buffer B on the south edge. Bank 0 of each is flush with the west edge, pins
 # east, and bank 1 faces it across the channel, pins west. The history banks take the east corners, pins west.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set west [expr {double([$core xMin]) / $dbu}]
 set east [expr {double([$core xMax]) / $dbu}]
@@ -69,6 +47,8 @@ set m4_pitch 0.048
 set top_row [expr {floor(($north - $ram_height) / $m4_pitch) * $m4_pitch}]
 set bottom_row [expr {ceil($south / $m4_pitch) * $m4_pitch}]
 set facing_column [expr {$west + $ram_width + $::env(MACRO_CHANNEL)}]
+set site [[lindex [[$block getDataBase] getLibs] 0] findSite $::env(PLACE_SITE)]
+set site_width [expr {double([$site getWidth]) / $dbu}]
 set east_column [expr {$west + floor(($east - $west - $ram_width) / $site_width) * $site_width}]
 
 proc ram_names {pattern} {

@@ -22,6 +22,27 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
 
+# LANE REGIONS
+# Repair buffers join no group. One that lands inside a lane's fence is added to that lane, or the legalizer would
+# push it out to the nearest channel.
+set block [ord::get_db_block]
+set adopted 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr adopted
+      }
+    }
+  }
+}
+puts "$adopted repair cells join the lane whose fence they lie in"
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -42,5 +63,35 @@ report_tns
 report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} > $::env(REPORTS)/3_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/3_place_electrical.rpt
+
+# LANE UTILIZATION
+set dbu [$block getDbUnitsPerMicron]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set area 0.0
+  set outside 0
+  set insts [[lindex [$region getGroups] 0] getInsts]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] ||
+        [$cell yMax] > [$box yMax]} {
+      incr outside
+    }
+  }
+  puts [format "Region %s: %d cells, %.1f um2 in %.1f um2, %.1f%% utilization, %d outside" [$region getName] \
+    [llength $insts] [expr {$area / $dbu / $dbu}] [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}] \
+    [expr {100.0 * $area / ([$box getDX] * [$box getDY])}] $outside]
+}
+
+# The fences end here. Clock, hold and scan buffers join no group, and the later legalizations would push each one
+# out of the stripes.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 write_db $::env(RESULTS)/3_place.odb

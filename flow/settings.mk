@@ -1,6 +1,8 @@
 # FLOORPLAN
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.6667
+# The outline is frozen at the first full pass: 3:2 at 54% starting utilization, and a margin of 40 sites.
+export CORE_WIDTH = 178.092
+export CORE_HEIGHT = 118.8
+export CORE_MARGIN = 2.16
 export MACRO_CHANNEL = 20
 export MACRO_HALO = 2
 export TAP_DISTANCE = 25
@@ -10,6 +12,11 @@ export PLACE_DENSITY = 0.62
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
 export PLACE_REPAIR_ITERATIONS = 1000
+
+# Lane stripes
+export LANE_UTILIZATION = 0.55
+export LANE_CHANNEL = 1.08
+export SPINE_WIDTH = 2.16
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -18,7 +18,11 @@ proc um {value} {
 }
 
 # TARGETS
-set target_utilization 54
+# The outline is frozen, so the die and core are held to fixed figures and the utilization only to a ceiling.
+set target_die {0 0 182.412 123.12}
+set target_core {2.16 2.16 180.252 120.96}
+set maximum_die_area 22460.0
+set maximum_utilization 70.0
 set target_aspect 1.5
 set target_channel 20.0
 set target_halo 2.0
@@ -29,10 +33,13 @@ set supply_layers {M8 M9}
 set flush 0.1
 
 # SETTINGS
-result [expr {$::env(CORE_UTILIZATION) == $target_utilization}] \
-  "starting utilization setting is $::env(CORE_UTILIZATION)%, target $target_utilization%"
-result [expr {abs(1.0 / $::env(CORE_ASPECT_RATIO) - $target_aspect) < 0.01}] \
-  "aspect ratio setting is $::env(CORE_ASPECT_RATIO) (height over width), target 2:3"
+lassign $target_core core_x0 core_y0 core_x1 core_y1
+set target_width [expr {$core_x1 - $core_x0}]
+set target_height [expr {$core_y1 - $core_y0}]
+result [expr {abs($::env(CORE_WIDTH) - $target_width) < 0.001 && abs($::env(CORE_HEIGHT) - $target_height) < 0.001}] \
+  "core size setting is $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um, target $target_width x $target_height um"
+result [expr {abs($::env(CORE_MARGIN) - $core_x0) < 0.001}] \
+  "core margin setting is $::env(CORE_MARGIN) um, target $core_x0 um"
 result [expr {$::env(MACRO_CHANNEL) == $target_channel}] \
   "macro channel setting is $::env(MACRO_CHANNEL) um, target $target_channel um"
 result [expr {$::env(MACRO_HALO) >= $target_halo}] \
@@ -40,12 +47,29 @@ result [expr {$::env(MACRO_HALO) >= $target_halo}] \
 result [expr {$::env(MAX_ROUTING_LAYER) eq $signal_top_layer}] \
   "top signal layer setting is $::env(MAX_ROUTING_LAYER), target $signal_top_layer"
 
-# CORE SHAPE AND UTILIZATION
-set core [$block getCoreArea]
-set west [um [$core xMin]]
-set east [um [$core xMax]]
-set south [um [$core yMin]]
-set north [um [$core yMax]]
+# OUTLINE AND UTILIZATION
+proc box_list {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc same_box {box target} {
+  foreach value $box goal $target {
+    if {abs($value - $goal) > 0.001} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set die [box_list [$block getDieArea]]
+lassign $die die_west die_south die_east die_north
+set die_area [expr {($die_east - $die_west) * ($die_north - $die_south)}]
+result [same_box $die $target_die] "die is $die, target $target_die"
+result [expr {$die_area <= $maximum_die_area}] [format "die area %.1f um2, at most %.0f um2" $die_area $maximum_die_area]
+
+set core [box_list [$block getCoreArea]]
+lassign $core west south east north
+result [same_box $core $target_core] "core is $core, target $target_core"
 set core_area [expr {($east - $west) * ($north - $south)}]
 set aspect [expr {($east - $west) / ($north - $south)}]
 result [expr {abs($aspect - $target_aspect) < 0.01 * $target_aspect}] \
@@ -73,9 +97,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result [expr {$utilization >= $target_utilization - 1 && $utilization <= 70.0}] \
-  [format "placed utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2), between %d%% and 70%%" \
-    $utilization $cell_area $macro_area [expr {$target_utilization - 1}]]
+result [expr {$utilization <= $maximum_utilization}] \
+  [format "placed utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2), at most %.0f%%" \
+    $utilization $cell_area $macro_area $maximum_utilization]
 
 # MACROS
 # Each SRAM is found by its place in the hierarchy. Its pin side is taken from where its signal pins lie.
@@ -214,6 +238,48 @@ foreach row [$block getRows] {
 result [expr {$short_rows == 0}] "$short_rows row segments are narrower than $minimum_row um"
 result [expr {$untapped_rows == 0}] "$untapped_rows of [llength [$block getRows]] row segments hold no tap cell"
 
+# LANES
+# Each lane keeps to a stripe of its own. A lane's box spans the 1st to 99th percentile of its cell centers, so the
+# few buffers that repair puts in the spine under a lane's name don't count. Two lanes whose boxes overlap by more
+# than a twentieth of the smaller one are interleaved.
+set lane_centers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_lane/} [$inst getName] -> index]} {
+    continue
+  }
+  lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+  dict lappend lane_centers $index [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+result [expr {[dict size $lane_centers] >= 4}] "[dict size $lane_centers] lanes in the layout, at least 4"
+
+set lane_boxes {}
+dict for {index centers} $lane_centers {
+  set count [llength $centers]
+  set low [expr {int(0.01 * $count)}]
+  set high [expr {$count - 1 - $low}]
+  set xs [lsort -real -index 0 $centers]
+  set ys [lsort -real -index 1 $centers]
+  dict set lane_boxes $index [list [lindex $xs $low 0] [lindex $ys $low 1] [lindex $xs $high 0] [lindex $ys $high 1]]
+}
+
+set lanes [lsort -integer [dict keys $lane_boxes]]
+set overlaps {}
+foreach first $lanes {
+  foreach second $lanes {
+    if {$second <= $first} {
+      continue
+    }
+    lassign [dict get $lane_boxes $first] ax0 ay0 ax1 ay1
+    lassign [dict get $lane_boxes $second] bx0 by0 bx1 by1
+    set overlap [expr {max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}]
+    set smaller [expr {min(($ax1 - $ax0) * ($ay1 - $ay0), ($bx1 - $bx0) * ($by1 - $by0))}]
+    if {$overlap > 0.05 * $smaller} {
+      lappend overlaps [format "%d and %d by %.0f%%" $first $second [expr {100.0 * $overlap / $smaller}]]
+    }
+  }
+}
+result [expr {[llength $overlaps] == 0}] "[llength $overlaps] pairs of lanes overlap [lrange $overlaps 0 5]"
+
 # PINS
 # West and east pins lie in the middle band between the north and south SRAMs.
 set band_low $south
@@ -226,11 +292,6 @@ foreach inst $macros {
     set band_high [expr {min($band_high, $y0)}]
   }
 }
-set die [$block getDieArea]
-set die_west [um [$die xMin]]
-set die_east [um [$die xMax]]
-set die_south [um [$die yMin]]
-set die_north [um [$die yMax]]
 
 proc pin_place {bterm} {
   global die_west die_east die_south die_north
