@@ -6,6 +6,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Scan flops may be sized up once the chains are stitched, because the worst paths start at SDFHx1 outputs.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
