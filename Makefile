@@ -141,7 +141,7 @@ SIGNOFF_CONFIG = signoff/maracaibo_rc.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(abspath $(BUILD))/signoff
 
-.PHONY: cases model_test bench ci
+.PHONY: cases model_test bench gate_probe ci
 
 cases:
 	python3 model/make_cases.py
@@ -152,8 +152,13 @@ model_test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
-# CI: the bench with its coverage and mutants, the model's own tests, and the flow through detailed placement
-ci: model_test
+# The region gates' probe top reaches into the RTL, so it runs beside the sign-off bench, on the RTL only.
+gate_probe:
+	tb/gate_probe.sh $(abspath $(BUILD))/gate_probe
+
+# CI: the bench with its coverage and mutants, the gate probe, the model's own tests, and the flow through
+# detailed placement
+ci: model_test gate_probe
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
 	$(MAKE) flow_ci
 

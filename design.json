@@ -2,6 +2,7 @@
   "top": "maracaibo_rc",
   "files": [
     "rtl/rc_clock_gate.v",
+    "rtl/rc_region_gate.v",
     "rtl/rc_sync.v",
     "rtl/rc_reset_sync.v",
     "rtl/rc_sram.v",
@@ -67,7 +68,8 @@
       "+test=core_reset",
       "+test=ring",
       "+test=reset_sweep",
-      "+test=counts"
+      "+test=counts",
+      "+test=gates"
     ]
   },
   "spec": "doc/spec.rst",

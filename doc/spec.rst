@@ -1137,7 +1137,8 @@ been accepted, with the lag L fixed per case.
    * - ``frames``
      - Gapless frames that change base QP (0, 1, 49, 50, 51), width, height and weights, the next
        command offered in the last row, a ring write near the frame start, size changes with late
-       counts, and coefficients placed on each lane's level thresholds and one below them.
+       counts, coefficients placed on each lane's level thresholds and one below them, and a row
+       at base QP 60 whose target only lane 0, clipped to QP 50, meets.
    * - ``history``
      - First frame, 34 to 68 and 68 to 34 rows, one-row frames with late counts, a zero row
        followed by a busy one, counts 20 rows late, ratios of 3.0 and above at lag 1 from rows of

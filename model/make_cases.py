@@ -99,12 +99,29 @@ def run_steps(scenario):
     return result
 
 
+# BLOCK MIX
+# A scenario may name the block sizes that it must contain, so that a change of the generator or
+# the seed cannot drop them unnoticed.
+
+def block_mix(beats):
+    mix = {size: 0 for size in (4, 8, 16, 32)}
+    for ctu in rc_model.ctus_from_beats(beats):
+        for _, log2_size, _, _ in ctu:
+            mix[1 << log2_size] += 1
+    return mix
+
+
 def make_case(folder):
     scenario = json.loads((folder / "scenario.json").read_text())
     if "steps" in scenario:
         result = run_steps(scenario)
     else:
         result = rc_model.run_scenario(scenario)
+    mix = block_mix(result["beats"])
+    missing = [size for size in scenario.get("block_sizes", []) if not mix.get(size)]
+    if missing:
+        raise ValueError("no %s blocks, which the scenario requires"
+                         % ", ".join("%dx%d" % (size, size) for size in missing))
     lanes = [estimate for row in result["lanes"] for estimate in row]
     ring = result["ring"]
 
@@ -121,7 +138,9 @@ def make_case(folder):
     write_lines(folder / "meta.txt", ["lag %d" % result["lag"],
                                       "frames %d" % len(result["commands"]),
                                       "decisions %d" % len(result["decisions"]),
-                                      "final_fullness %d" % result["fullness"]])
+                                      "final_fullness %d" % result["fullness"],
+                                      "blocks " + " ".join("%dx%d %d" % (size, size, count)
+                                                           for size, count in mix.items())])
     return len(result["beats"]), len(result["decisions"])
 
 
@@ -133,7 +152,12 @@ def main():
     total_beats = 0
     failed = False
     for folder in folders:
-        beats, decisions = make_case(folder)
+        try:
+            beats, decisions = make_case(folder)
+        except ValueError as error:
+            print("%-20s %s" % (folder.name, error))
+            failed = True
+            continue
         total_beats += beats
         print("%-20s %7d beats %4d decisions" % (folder.name, beats, decisions))
         if beats > CASE_BEATS_LIMIT:

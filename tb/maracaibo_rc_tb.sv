@@ -47,6 +47,7 @@ module maracaibo_rc_tb;
   localparam integer COMMAND_LAST_ROW = 1;
   localparam integer COMMAND_LATE = 2;
   localparam integer COMMAND_STAGGER = 3;
+  localparam integer COMMAND_AIMED = 4;
 
   localparam integer BEAT_FROM_CASE = 0;
   localparam integer BEAT_FROM_TAIL = 1;
@@ -56,6 +57,25 @@ module maracaibo_rc_tb;
   localparam integer SWEEP_WRITE = 1;
   localparam integer SWEEP_RING = 2;
   localparam integer SWEEP_BOTH = 3;
+
+  // Stimulus aimed at the cycle in which a region clock gate closes. Each trial moves its item
+  // one cycle later than the trial before, across a window that holds the closing cycle.
+  localparam integer AIM_NONE = 0;
+  localparam integer AIM_INGEST = 1;            // gap after the first beat of every four
+  localparam integer AIM_LANES = 2;             // gap before the last beat of every CTU
+  localparam integer AIM_CONTROL = 3;           // counts after decisions, commands after ready
+  localparam integer AIM_STALLS = 4;            // pauses in drains and before held frames
+  localparam integer INGEST_GROUP = 4;
+  localparam integer INGEST_LOW = 0;
+  localparam integer INGEST_SPAN = 24;
+  localparam integer LANES_LOW = 40;
+  localparam integer LANES_SPAN = 20;
+  localparam integer COUNT_LOW = 0;
+  localparam integer COUNT_SPAN = 7;
+  localparam integer COMMAND_LOW = 0;
+  localparam integer COMMAND_SPAN = 10;
+  localparam integer GATE_IDLE_CYCLES = 64;     // longer than any gate's hold-off
+  localparam integer STALL_PAUSE = 600;         // longer than a drain
 
   // CLOCKS
   real period_ns = 0.941;
@@ -193,6 +213,23 @@ module maracaibo_rc_tb;
   integer count_gap = 0;
   integer junk_kind = 0;
   reg [31:0] junk_queue [$];
+
+  integer aim_kind = AIM_NONE;
+  integer aim_serial = 0;                       // trials of the run, read by the probe top
+  integer aim_offset = 0;
+  integer beat_trial = 0;
+  integer count_trial [0:2];                    // by kind of count trial
+  integer command_trial = 0;
+  integer beat_wait = 0;                        // idle cycles before the next case beat
+  integer group_beats = 0;
+  bit ctu_paused = 1'b0;
+  integer count_release = 0;                    // first cycle in which a count may be offered
+  integer command_release = 0;                  // same for an aimed command, 0 while none is due
+  bit command_after_count = 1'b0;
+  bit cmd_ready_prev = 1'b0;
+  bit room_phase = 1'b0;                        // decisions held, so a stall waits for room
+  bit reset_aimed = 1'b0;                       // a core reset placed while gates are closed
+  bit run_ended = 1'b0;
 
   integer ready_mode = READY_HIGH;
   integer ready_gap = 0;
@@ -399,6 +436,8 @@ module maracaibo_rc_tb;
         return command_index == 0 ||
                (frames_started >= command_index && (frames_started > command_index || !track_frame) &&
                 decision_index >= rows_ended && cycle >= last_decision_cycle + (3 * command_index) % 40);
+      COMMAND_AIMED:
+        return command_index == 0 || (command_release > 0 && cycle >= command_release);
       default:
         return 1'b1;
     endcase
@@ -449,6 +488,13 @@ module maracaibo_rc_tb;
     end
     if (beat_index >= beat_total)
       return;
+    if (beat_wait > 0) begin
+      beat_wait = beat_wait - 1;
+      return;
+    end
+    if (aim_kind == AIM_STALLS && beat_index > 0 && beat_mem[beat_index][37] &&
+        !(decision_index >= rows_ended && cycle >= last_decision_cycle + GATE_IDLE_CYCLES))
+      return;
     beat_tokens = beat_tokens + beat_rate;
     if (beat_tokens > 1000)
       beat_tokens = 1000;
@@ -486,7 +532,7 @@ module maracaibo_rc_tb;
     if (!(s_bits_valid && !count_taken)) begin
       s_bits_valid = 1'b0;
       count_is_junk = 1'b0;
-      if (count_enable) begin
+      if (count_enable && cycle >= count_release) begin
         if (count_random) begin
           if ($urandom_range(99) < 20) begin
             s_bits_data = $urandom;
@@ -590,6 +636,74 @@ module maracaibo_rc_tb;
     end
   endfunction
 
+  // AIMED STIMULUS
+  // A count with epoch 1 and row 200, which matches no decision of the gate cases
+  function automatic void push_stray();
+    junk_queue.push_back({1'b1, 1'b0, 8'd200, 22'h0A5A5A});
+  endfunction
+
+  function automatic integer next_offset(input integer low, input integer span, input integer trial);
+    aim_offset = low + trial % span;
+    aim_serial = aim_serial + 1;
+    return aim_offset;
+  endfunction
+
+  function automatic void aim_beat();
+    case (aim_kind)
+      AIM_INGEST: begin
+        group_beats = group_beats + 1;
+        if (group_beats == 1) begin
+          beat_wait = next_offset(INGEST_LOW, INGEST_SPAN, beat_trial);
+          beat_trial = beat_trial + 1;
+        end
+        if (group_beats == INGEST_GROUP)
+          group_beats = 0;
+      end
+      AIM_LANES:
+        if (beat_index < beat_total && beat_mem[beat_index][40]) begin
+          beat_wait = next_offset(LANES_LOW, LANES_SPAN, beat_trial);
+          beat_trial = beat_trial + 1;
+        end
+      // The source pauses after the first Cb block of a row's last CTU, so the drain ends with no
+      // beat held.
+      AIM_STALLS: begin
+        if (beat_index < beat_total && track_frame && ctu_in_row == frame_width - 1 && !ctu_paused &&
+            beat_mem[beat_index - 1][36:35] == 2'd1 && beat_mem[beat_index][32]) begin
+          beat_wait = STALL_PAUSE;
+          ctu_paused = 1'b1;
+        end
+        if (beat_mem[beat_index - 1][40])
+          ctu_paused = 1'b0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // One-row frames take turns: a count alone, a dropped count followed by the real one, and a count
+  // followed in the next cycle by the next frame's command.
+  function automatic void aim_count();
+    integer kind;
+    if (aim_kind != AIM_CONTROL)
+      return;
+    kind = decision_index % 3;
+    count_release = cycle + next_offset(COUNT_LOW, COUNT_SPAN, count_trial[kind]);
+    count_trial[kind] = count_trial[kind] + 1;
+    if (kind == 1)
+      push_stray();
+  endfunction
+
+  function automatic void aim_command();
+    if (aim_kind != AIM_CONTROL || command_mode != COMMAND_AIMED || frames_started == 0 ||
+        command_index != frames_started)
+      return;
+    if ((frames_started - 1) % 3 == 2) begin
+      command_after_count = 1'b1;
+    end else begin
+      command_release = cycle + next_offset(COMMAND_LOW, COMMAND_SPAN, command_trial);
+      command_trial = command_trial + 1;
+    end
+  endfunction
+
   function automatic void note_beat();
     idle_cycles = 0;
     beats_accepted = beats_accepted + 1;
@@ -603,6 +717,8 @@ module maracaibo_rc_tb;
       tail_index = tail_index + 1;
     else if (beat_kind == BEAT_FROM_CASE)
       beat_index = beat_index + 1;
+    if (beat_kind == BEAT_FROM_CASE)
+      aim_beat();
     if (!track_enable)
       return;
     if (!track_frame) begin
@@ -652,6 +768,7 @@ module maracaibo_rc_tb;
     if (track_enable && commands_since_reset > frames_since_reset)
       fail("a frame command was taken while another was pending");
     commands_since_reset = commands_since_reset + 1;
+    command_release = 0;
     if (!command_random)
       command_index = command_index + 1;
   endfunction
@@ -723,6 +840,7 @@ module maracaibo_rc_tb;
     decision_index = decision_index + 1;
     last_decision_cycle = cycle;
     junk_due = junk_after_decision;
+    aim_count();
   endfunction
 
   function automatic void note_count();
@@ -736,6 +854,10 @@ module maracaibo_rc_tb;
     end else begin
       count_index = count_index + 1;
       early_count_cycle = cycle;
+      if (command_after_count) begin
+        command_after_count = 1'b0;
+        command_release = cycle;
+      end
     end
   endfunction
 
@@ -794,8 +916,11 @@ module maracaibo_rc_tb;
       if (junk_due)
         push_junk();
       junk_due = 1'b0;
+      if (s_cmd_ready && !cmd_ready_prev)
+        aim_command();
       check_latency();
     end
+    cmd_ready_prev = !in_reset && s_cmd_ready;
 
     if (progress_check && idle_cycles > STALL_LIMIT)
       fail($sformatf("no transfer for %0d cycles (case %s, beat %0d of %0d, decision %0d of %0d, count %0d, command %0d)",
@@ -1108,6 +1233,7 @@ module maracaibo_rc_tb;
       "history": return 900_000.0;
       "drain": return 80_000.0;
       "reset_sweep": return 900_000.0;
+      "gates": return 400_000.0;
       default: return 60_000.0;
     endcase
   endfunction
@@ -1195,6 +1321,11 @@ module maracaibo_rc_tb;
     // lane so that its estimate is the one issued
     fresh_start();
     load_case("quant_steps");
+    play_case();
+
+    // Base QP 60 with the row target on lane 0's estimate, which only lane 0's clip to QP 50 gives
+    fresh_start();
+    load_case("quant_clip");
     play_case();
   endtask
 
@@ -1683,6 +1814,148 @@ module maracaibo_rc_tb;
     saturate_counters();
   endtask
 
+  // REGION CLOCK GATES
+  // The items below are aimed at the cycle in which a region gate closes. This bench checks them
+  // against the model, and a top that probes the gates checks that each target cycle was hit.
+  task automatic sources_reset();
+    stream_enable = 1'b0;
+    command_enable = 1'b0;
+    count_enable = 1'b0;
+    s_coef_tvalid = 1'b0;
+    s_cmd_valid = 1'b0;
+    s_bits_valid = 1'b0;
+    count_is_junk = 1'b0;
+    beat_wait = 0;
+    junk_queue.delete();
+  endtask
+
+  // Core reset at a point where some gates are closed, then a beat, a command and a count from the
+  // first cycle after it
+  task automatic gate_core_reset(input integer point);
+    load_case("gate_reset");
+    start_case();
+    case (point)
+      0: begin
+        finish_case();
+        wait_cycles(GATE_IDLE_CYCLES);
+      end
+      1: begin
+        while (beat_index < beat_total / 2 + 100)
+          @(posedge clk);
+        stream_enable = 1'b0;
+        wait_cycles(GATE_IDLE_CYCLES);
+      end
+      2: begin
+        ready_mode = READY_LOW;
+        while (!m_dec_valid)
+          @(posedge clk);
+        wait_cycles(GATE_IDLE_CYCLES);
+      end
+      default:
+        while (beat_index < 100)
+          @(posedge clk);
+    endcase
+    reset_aimed = 1'b1;
+    core_reset_assert();
+    sources_reset();
+    set_defaults();
+    $display("rst_n asserted at cycle %0d (reset point %0d)", cycle, point);
+    load_case("gate_reset");
+    push_junk();
+    core_reset_release(1'b1);
+    reset_aimed = 1'b0;
+    finish_case();
+  endtask
+
+  task automatic run_gates();
+    integer waited;
+
+    // Ingest: one beat, a growing gap, then three beats back to back
+    load_case("gate_ingest");
+    aim_kind = AIM_INGEST;
+    group_beats = 0;
+    check_stalls = 1'b1;
+    play_case();
+
+    // Lanes: each CTU's last beat waits, so the CTU completes around the closing of the lanes gate
+    fresh_start();
+    load_case("gate_lanes");
+    aim_kind = AIM_LANES;
+    beat_trial = 0;
+    check_stalls = 1'b1;
+    play_case();
+
+    // Control: counts after decisions and commands after s_cmd_ready, at growing distances
+    fresh_start();
+    load_case("gate_control");
+    aim_kind = AIM_CONTROL;
+    for (int kind = 0; kind < 3; kind++)
+      count_trial[kind] = 0;
+    command_mode = COMMAND_AIMED;
+    play_case();
+    aim_kind = AIM_NONE;
+    count_release = 0;
+    command_release = 0;
+    command_after_count = 1'b0;
+    set_defaults();
+
+    // Core resets
+    for (int point = 0; point < 4; point++) begin
+      fresh_start();
+      gate_core_reset(point);
+    end
+
+    // Ring reset alone with the core idle, then core accesses from the first cycle after it
+    fresh_start();
+    load_case("gate_reset");
+    ring_idle(SETTLE_RING_CYCLES);
+    wait_cycles(GATE_IDLE_CYCLES);
+    push_junk();
+    ring_rst_n = 1'b0;
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+    $display("ring_rst_n released at cycle %0d", cycle);
+    traffic_on();
+    finish_case();
+
+    // Configuration copies: stray counts every 7 to 9 cycles open and close the control gate while
+    // the copies that carry each frame's settings cross
+    fresh_start();
+    load_case("gate_copy");
+    start_case();
+    for (int i = 0; frames_started < command_total; i++) begin
+      if (junk_queue.size() == 0)
+        push_stray();
+      wait_cycles(7 + i % 3);
+    end
+    finish_case();
+
+    // Stall releases with no beat held: drains that end during a pause of the source, a drain that
+    // waits for room while decisions are held, and a frame whose first beat comes after it may start
+    fresh_start();
+    load_case("gate_stalls");
+    if (count_lag < 2)
+      fail("the stall case needs a count lag of at least two rows");
+    aim_kind = AIM_STALLS;
+    ready_mode = READY_LOW;
+    start_case();
+    waited = 0;
+    while (!(rows_ended == 2 && beat_wait > 0)) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 40000)
+        fail("the stall case never paused in the last row of its first frame");
+    end
+    room_phase = 1'b1;
+    wait_cycles(STALL_PAUSE - 150);
+    ready_mode = READY_HIGH;
+    wait_cycles(100);
+    room_phase = 1'b0;
+    finish_case();
+    aim_kind = AIM_NONE;
+    set_defaults();
+  endtask
+
   // SEQUENCE
   initial begin : main_sequence
     if (!$value$plusargs("test=%s", test_name))
@@ -1711,9 +1984,14 @@ module maracaibo_rc_tb;
       "ring": run_ring();
       "reset_sweep": run_reset_sweep();
       "counts": run_counts();
+      "gates": run_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // A top that probes the gates judges its targets at this point.
+    run_ended = 1'b1;
+    @(posedge clk);
+    #(0.1);
     if (!failed) begin
       $display("FIGURE decision_latency_cycles %0d", worst_latency);
       $display("BENCH PASS");
