@@ -311,7 +311,7 @@ if {[info exists ::env(CLOCK_WORKER)]} {
         if {$kind eq "buffer" && $driver && $root_output eq ""} {
           set root_output $pin
         }
-        if {$kind eq "gate" && !$driver && $gate_input eq ""} {
+        if {$kind eq "gate" && !$driver} {
           set gate_input $pin
         }
         if {$kind eq "gate" && $driver} {
@@ -452,12 +452,17 @@ foreach line [lrange $spec_lines [expr {$start + 2}] end] {
     }
   }
 }
-set segment_names {"Pin to root buffer" "Trunk" "ICG" "Leaf"}
-foreach name [linsert $segment_names end Total] {
+foreach name {"Pin to root buffer" "Trunk" "Region gate" "Region subtree" "Stage gate" "Leaf" Total} {
   if {![dict exists $budget $name]} {
     fail_now "no budget line '$name' in the clock tree table of doc/spec.rst"
   }
 }
+
+# The measured trunk runs from the root buffer to the last gate's input, so it holds the region gate and its
+# subtree, and the measured gate is the stage gate.
+dict set budget "Trunk to stage gate" [expr {[dict get $budget Trunk] + [dict get $budget "Region gate"] + \
+  [dict get $budget "Region subtree"]}]
+set segment_names {"Pin to root buffer" "Trunk to stage gate" "Stage gate" "Leaf"}
 set insertion_limit [env_or CLOCK_INSERTION_LIMIT [dict get $budget Total]]
 
 # MEASUREMENT
