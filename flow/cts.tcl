@@ -555,7 +555,8 @@ dict for {port outputs} $heads {
         continue
       }
       set net [$output getNet]
-      set delay [odb::dbInst_create $block $delay_master "[$net getName]_delay$delays"]
+      # The buffer and its net need different names, or the SPEF's nodes of the net read as the buffer's pins.
+      set delay [odb::dbInst_create $block $delay_master "[$net getName]_delay${delays}_buffer"]
       set delay_net [odb::dbNet_create $block "[$net getName]_delay$delays"]
       $output disconnect
       $output connect $delay_net
