@@ -89,9 +89,40 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0
      - 57,109
      - 8,120 cells + 4,213 macros
+   * - r08, placement
+     - stripes, detailed placement
+     - 4
+     - +30.8
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - not recorded
+     - 12,026 (57%, with macros)
+   * - r08, global route
+     - global route, repair and fill
+     - 4
+     - +0.9
+     - 0
+     - +10.0
+     - 0 (16.8% usage)
+     - not measured
+     - not recorded
+     - not recorded
+   * - r08, final
+     - routed, extracted, GDS (no ``signoff run``)
+     - 4
+     - +23.1
+     - 0
+     - +2.8 (flow's report)
+     - 0
+     - 0 router markers
+     - not recorded
+     - 12,236 (58%, with macros)
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
 ``r04_trial_clock_tree.rst`` (insertion estimate), ``r05_four_lanes.rst`` (the placed design),
 ``r06_clock_tree.rst`` (the tree stage), ``r07_first_full_pass.rst`` (runs A and B to GDS and the
-whole sign-off). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for run B.
+whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order chains and power).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for run B.
