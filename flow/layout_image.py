@@ -39,6 +39,9 @@ for instance in top.each_inst():
     else:
         match = re.match(r"(g_lane\\?\[\d+\\?\]|u_[a-z_]+?)(\\?\[|/|\.|$)", name)
         unit = match.group(1).replace("\\", "") if match else "top"
+        # Region gates and reset synchronizers are a few cells each, so they are drawn with the top level
+        if re.match(r"u_\w+_(region|reset)$", unit):
+            unit = "top"
     if unit not in units:
         units[unit] = layout.layer(1000 + len(units), 0)
     top.shapes(units[unit]).insert(instance.bbox_per_layer(outline))
@@ -48,6 +51,21 @@ for index, unit in enumerate(sorted(name for name in units if name not in colors
     colors[unit] = palette[index % len(palette)]
 shown = {layout.get_info(layer).layer: colors[unit] for unit, layer in units.items()}
 shown[28] = "#e0b040"
+
+# LEGEND
+# One swatch and name for each unit, east of the die, so that the picture explains itself.
+names = {"sram": "SRAM", "top": "top level, taps and fill"}
+label_layer = layout.layer(236, 0)
+die = top.bbox()
+step = die.height() // 16
+left = die.right + step // 2
+for index, unit in enumerate(sorted(units, key=lambda name: (name in names, name))):
+    y = die.top - (index + 1) * step
+    top.shapes(units[unit]).insert(pya.Box(left, y, left + step * 2 // 3, y + step * 2 // 3))
+    label = pya.Text(names.get(unit, re.sub(r"^u_", "", unit)), pya.Trans(left + step, y + step // 6))
+    label.size = step // 2
+    top.shapes(label_layer).insert(label)
+shown[236] = "#000000"
 
 # DRAWING
 view.add_missing_layers()
@@ -64,12 +82,15 @@ while not layer.at_end():
     layer.next()
 
 view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-font", "0")
+view.set_config("apply-text-trans", "true")
+view.set_config("default-text-size", "%g" % (step // 2 * layout.dbu))
 view.set_config("grid-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(image_file, 1600, 1100)
+view.save_image(image_file, 1400, 700)
 
 for unit in sorted(units):
     print("%-16s %s" % (unit, colors[unit]))
