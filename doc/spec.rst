@@ -932,10 +932,13 @@ Clock tree
 The clock pin is within 5 um of the northwest corner, where the encoder's spine taps it. The root
 buffer is at the north end of buffer A's channel. The tool builds the tree from the pin through
 the gates, with clock wires estimated on M5 and BUFx12 buffers. The root drives the three region
-gates, the six SRAM gates and the ungated flops, including the region enable flops. Each region
-gate drives its region's stage gates and the flops that its region clocks directly. Stage gates
-are placed beside their flops with at most about 40 flops on each, and each region gate near
-the middle of its region, where it takes the place of one buffer stage of the subtree. Clock
+gates and one branch buffer, which stands in for a region gate. Behind the branch are the six
+SRAM gates, the stage gates outside the regions and the ungated flops, the region enable flops
+among them, each group of ungated flops behind a buffer that stands in for a stage gate. Each
+region gate drives its region's stage gates and the flops that its region clocks directly, and is
+placed at the centre of its loads, pulled a quarter of the way toward the clock pin. Stage gates
+are cloned by bisection of their flops until the slowest flop sees at most 70 ps of slew at SS
+with estimated wires, and are placed beside their flops. Clock
 buffers and ICGs may be SLVT to shorten the insertion delay.
 
 The farthest flops are in the controller near the east edge, about 145 um east and up to 110 um
@@ -982,7 +985,8 @@ Root to the farthest stage gate, region gate included, keeps the first pass's 16
 (85 + 40 + 40). Run B of the first pass measured 212.5 ps for that segment against 165 ps,
 because gates split for slew added loads to their leaf buffers, so the trunk must be brought
 back to its budget with the region gates in it. The SRAM gates and the ungated flops have no
-region gate in their path, and the tool balances them to the stage-gated leaves.
+region gate in their path. The tree stage balances the branch and the three region subtrees by
+buffers after the head of each early subtree, until their mean arrivals are within 5 ps.
 
 Skew must stay within 80 ps at every flop and SRAM clock pin, the enable flops included. The ICG
 load bound matters most here, since an ICG at 11.5 fF and one at 46 fF differ by 45 ps before any
