@@ -487,8 +487,10 @@ puts "Tree buffers resized: [size_tree_buffers]"
 # GATE SIZES
 # A gate's delay follows its load, from 35 ps for a few registers to 60 ps at the slew limit, so the registers of
 # one leaf still arrived 40 ps apart. Each gate and stand-in buffer is given the size that brings the mean arrival
-# of its registers nearest the median gate of its tree, within CTS_GATE_SLEW. The gate sizes up to ICGx5 share
-# one clock pin capacitance, so the tree above them hardly changes.
+# of its registers nearest the median gate of its tree, within CTS_GATE_SLEW. The gate sizes share one clock pin
+# capacitance, so the tree above them does not change. ICGx8DC, with two and a half times that, loaded the leaf
+# buffers: in the tree estimate of commit 663b10a it gave 63.3 ps of skew and 359.3 ps of insertion at SS, against
+# 51.3 ps and 347.4 ps without it.
 proc driven_pins {iterm} {
   set inst [$iterm getInst]
   set output [expr {[is_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
