@@ -556,8 +556,10 @@ The minimum lengths are enough for the following reasons.
   edges in reset. Stage-gate enables include the reset, and one edge clears any register, gated
   or not.
 * No pipeline or state machine needs more than that one edge. Data registers behind a cleared
-  valid bit need no reset of their own. The holding registers' valid bits and ready registers
-  are on the root clock and clear at the first edge.
+  valid bit need no reset of their own. The holding registers' valid bits and ready registers,
+  and the decision's valid register, are on the root clock and clear at the first edge, so no
+  port is ready or valid from the second edge in reset on, whatever the enable flops held at
+  power-up.
 * Neither reset has to span a cycle of the other clock. After ``rst_n`` the core keeps its request
   low for 15 ``clk`` cycles and then waits for the ring's acknowledge to drop before it asks
   again, so a core reset may cut any phase of a transfer. After ``ring_rst_n`` the acknowledge is
@@ -633,14 +635,14 @@ Every gate is an ``rc_clock_gate``.
      - ``rc_controller`` except its count holding register, ``rc_ratio_div``, the active frame
        parameters and the frame-start acknowledge in ``rc_frame_cmd``, and the received and
        active configuration in ``rc_config_cdc``.
-     - A frame start is requested or being requested, a count is transferred at the pin or
+     - A frame start is requested or being requested, a count is offered at the pin or
        held, lane sums wait or a row ends in the lanes in this cycle, a configuration copy is
        ready, a decision is offered, or any take, row phase, table push, head reload, head
        recompute, count booking, divide, frame switch or history clear is in progress.
 
 Every region is also open while ``rst`` is asserted. The rest of the core is on the root clock:
 the reset synchronizers, the three region enable flops, the holding registers of the three
-input links, the core's request, quiet counter, acknowledge synchronizer and status holding
+input links, the decision's valid register, the core's request, quiet counter, acknowledge synchronizer and status holding
 register in ``rc_config_cdc``, ``rc_history`` with its written-row counts, and the SRAM gates.
 ``rc_history`` keeps its own stage gates. Its requests are one-cycle pulses from control-region
 flops, and the region is clocked on both edges that bound such a pulse.

@@ -759,7 +759,9 @@ module rc_controller #(
       dec_data_q <= {snap_epoch, snap_parity, snap_row, chosen_offset[3:0], chosen_qp, estimate_bits};
   end
 
-  always @(posedge region_clk) begin
+  // On the root clock, so that m_dec_valid clears at the first edge in
+  // reset, before the region's enable flop has opened its gate.
+  always @(posedge clk) begin
     if (rst)
       dec_valid_q <= 1'b0;
     else
@@ -1163,10 +1165,12 @@ module rc_controller #(
 
   // REGION OPEN
   // Every busy state, every level that starts one, and a count that is
-  // transferred or held. last_row and room_q need no term: they follow
+  // offered or held. last_row and room_q need no term: they follow
   // registers that have one, so they settle at an edge that is clocked
-  // anyway, and nothing else here depends on them then.
-  assign region_open = bits_take | bits_valid_q | frame_start | frame_switch | lane_sum_valid | lane_valid_q |
+  // anyway, and nothing else here depends on them then. The count term is
+  // the pin's valid rather than the transfer, because the transfer's logic
+  // made this the slowest path of the block.
+  assign region_open = s_bits_valid | bits_valid_q | frame_start | frame_switch | lane_sum_valid | lane_valid_q |
                        take | taken | (|phase) | dec_valid_q | accept_q | head_pending | head_reload |
                        recompute_issue | recompute_tree | recompute_add | delta_stage | count_book |
                        divide_stage;
