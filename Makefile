@@ -188,13 +188,16 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5
 $(STAMPS)/grt.md5: $(RESULTS)/4_cts.odb flow/libraries.tcl flow/global_route.tcl constraints/func.sdc $(OBJECTS)/vars_route.sh
 $(STAMPS)/route.md5: $(RESULTS)/5_1_grt.odb flow/libraries.tcl flow/detail_route.tcl $(OBJECTS)/vars_route.sh
 $(STAMPS)/eco.md5: $(RESULTS)/5_2_route.odb flow/libraries.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
-$(STAMPS)/final.md5: $(RESULTS)/5_3_eco.odb flow/libraries.tcl flow/final.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
+$(STAMPS)/vt.md5: $(RESULTS)/5_3_eco.odb flow/libraries.tcl flow/extract.tcl flow/leakage_recovery.tcl constraints/func.sdc \
+  $(OBJECTS)/vars_final.sh
+$(STAMPS)/final.md5: $(RESULTS)/5_4_vt.odb flow/libraries.tcl flow/final.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
 
-.PHONY: grt route eco final gds
+.PHONY: grt route eco vt final gds
 
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
 eco: $(RESULTS)/5_3_eco.odb
+vt: $(RESULTS)/5_4_vt.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -209,6 +212,13 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.md5
 	export EXTRACT_DB=$(RESULTS)/5_2_route.odb EXTRACT_SPEF=$(RESULTS)/5_3_eco_before.spef && \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+# Once timing is met, cells with slack to spare go from LVT to RVT to recover leakage. The swap keeps every
+# footprint and pin, so the routing stands.
+$(RESULTS)/5_4_vt.odb: $(STAMPS)/vt.md5
+	export EXTRACT_DB=$(RESULTS)/5_3_eco.odb EXTRACT_SPEF=$(RESULTS)/5_4_vt_before.spef && \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
+	$(OPENROAD) flow/leakage_recovery.tcl 2>&1 | tee $(LOGS)/5_4_vt.log
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.md5
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log

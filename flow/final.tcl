@@ -1,4 +1,4 @@
-read_db $::env(RESULTS)/5_3_eco.odb
+read_db $::env(RESULTS)/5_4_vt.odb
 source flow/libraries.tcl
 
 # FINAL DATABASE

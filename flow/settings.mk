@@ -53,3 +53,8 @@ export DRT_END_ITERATION = 64
 
 # ECO
 export ECO_HOLD_MARGIN = 10
+# The Vt swap leaves this much setup slack, because the port budgets follow the mean register clock arrival, which
+# moves a little when swapped flops load the tree differently.
+export ECO_VT_SETUP_MARGIN = 20
+export ECO_VT_PASSES = 16
+export ECO_VT_SLEW = 150
