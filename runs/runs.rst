@@ -119,10 +119,51 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0 router markers
      - not recorded
      - 12,236 (58%, with macros)
+   * - r09
+     - cut off by a machine stop during ``signoff run``
+     - 4
+     - +16.1 (ECO start)
+     - 0
+     - +2.1 (ECO start)
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r10, clock tree
+     - clock tree and repair
+     - 4
+     - +1.7
+     - 0
+     - +8.9 (estimated)
+     - not measured
+     - not measured
+     - not recorded
+     - 12,207 (58%, with macros)
+   * - r10, global route
+     - global route, repair and fill
+     - 4
+     - -0.3
+     - 0
+     - +10.0
+     - 0 (16.8% usage)
+     - not measured
+     - not recorded
+     - 12,218 (58%)
+   * - r10, sign-off
+     - GDS, ``signoff run`` (gatesim and record failed)
+     - 4
+     - +7.6
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 54,711
+     - 7,929 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
 ``r04_trial_clock_tree.rst`` (insertion estimate), ``r05_four_lanes.rst`` (the placed design),
 ``r06_clock_tree.rst`` (the tree stage), ``r07_first_full_pass.rst`` (runs A and B to GDS and the
-whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order chains and power).
+whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order chains and power),
+``r10_region_gates_signoff.rst`` (the region-gate design through sign-off, reset at power-up).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for run B.
