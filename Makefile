@@ -156,9 +156,9 @@ bench:
 gate_probe:
 	tb/gate_probe.sh $(abspath $(BUILD))/gate_probe
 
-# CI: the bench with its coverage and mutants, the gate probe, the model's own tests, and the flow through
-# detailed placement
-ci: model_test gate_probe
+# CI: the bench with its coverage and mutants, the gate probe, the model's own tests, the mutant proofs, and the
+# flow through detailed placement
+ci: model_test gate_probe formal
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
 	$(MAKE) flow_ci
 
@@ -296,7 +296,7 @@ own_checks: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # FORMAL
-# Equivalence proofs of the surviving history mutants. Any result but the expected one fails.
+# Equivalence proofs of the surviving mutants. Any result but the expected one fails.
 .PHONY: formal
 
 formal:

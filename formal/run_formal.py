@@ -13,7 +13,8 @@ HISTORY = ROOT / "rtl" / "rc_history.v"
 
 # MUTANTS
 # One text change on one line of rtl/rc_history.v each. The first two are the survivors of the sign-off's mutant
-# draw. The others are controls that must give a counterexample.
+# draw. The others are controls that must give a counterexample. The lane's QP clip (rtl/rc_lane.v line 26) needs
+# no mutant copy: frame_qp proves that its condition is never true once the unit has seen a reset edge.
 MUTANTS = {
     "m91": (37, "~write_cleared", "~1'b0"),
     "m105": (83, "({1'b0, write_row} == written_rows1)", "1'b1"),
@@ -36,7 +37,16 @@ JOBS = [
     ("control_cleared", "history.sby", "trace_masked", "cleared_stuck1", "counterexample"),
     ("control_compare", "history.sby", "trace_ordered", "compare_stuck0", "counterexample"),
     ("control_ratio", "history.sby", "trace_masked", "held_ratio_stuck0", "counterexample"),
+    ("frame_qp", "frame_qp.sby", "proof", None, "proof"),
+    ("frame_qp_control", "frame_qp.sby", "control", None, "counterexample"),
 ]
+
+# WIRING
+# Yosys scripts that hold the connections the proofs rely on, with what each shows.
+WIRING = {
+    "wiring": ("history_wiring.ys", "hit and ratio reach only the controller"),
+    "lane_qp_wiring": ("lane_qp_wiring.ys", "every lane takes its base QP from the frame command unit"),
+}
 
 
 def fail(message):
@@ -88,22 +98,23 @@ def run_sby(job, sby_file, task, mutant, work, timeout):
     return status.lower(), (unreached.group(1) if unreached else "see log"), log
 
 
-def run_wiring(work, timeout):
-    log = work / "wiring.log"
+def run_wiring(job, work, timeout):
+    script, detail = WIRING[job]
+    log = work / f"{job}.log"
     with open(log, "w") as output:
         try:
             done = subprocess.run(["yosys", "-q", "-l", str(log.with_suffix(".yosys.log")), "-s",
-                                   str(HERE / "history_wiring.ys")], cwd=ROOT, stdout=output,
+                                   str(HERE / script)], cwd=ROOT, stdout=output,
                                   stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
             return "timeout", f"no result after {timeout} s", log
     if done.returncode != 0:
         return "error", "see log", log
-    return "held", "hit and ratio reach only the controller", log
+    return "held", detail, log
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Equivalence proofs of the rc_history mutants.")
+    parser = argparse.ArgumentParser(description="Equivalence proofs of the surviving mutants.")
     parser.add_argument("--work", required=True, type=Path, help="scratch folder")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each job")
     parser.add_argument("--only", nargs="*", help="job names to run")
@@ -112,7 +123,7 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
 
     passed = failed = 0
-    checks = [("wiring", None, None, None, "held")] + JOBS
+    checks = [(job, None, None, None, "held") for job in WIRING] + JOBS
     for job, sby_file, task, mutant, expected in checks:
         if args.only and job not in args.only:
             continue
@@ -120,7 +131,7 @@ def main():
         if sby_file:
             result, detail, log = run_sby(job, sby_file, task, mutant, args.work, args.timeout)
         else:
-            result, detail, log = run_wiring(args.work, args.timeout)
+            result, detail, log = run_wiring(job, args.work, args.timeout)
         verdict = "PASS" if result == expected else "FAIL"
         passed += verdict == "PASS"
         failed += verdict == "FAIL"
