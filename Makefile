@@ -53,8 +53,9 @@ FORCE:
 $(OBJECTS)/vars.sh: flow/config.mk flow/settings.mk
 	$(ORFS) vars
 
-# The thread count changes no result, so it is left out of every copy.
-NEVER_STAMPED = THREADS=|NUM_CORES=|OPENROAD_ARGS=
+# The thread count changes no result, and RESULTS_V lists the netlists that the results folder holds at the time,
+# so both are left out of every copy.
+NEVER_STAMPED = THREADS=|NUM_CORES=|OPENROAD_ARGS=|RESULTS_V=
 LATER_THAN_early = |CTS_|HOLD_|ROUTE_|DRT_|ECO_
 LATER_THAN_cts = |ROUTE_|DRT_|ECO_
 LATER_THAN_route = |ECO_
