@@ -81,43 +81,38 @@ if {$setup_before < 0 || $hold_before < 0} {
   global_connect
   check_placement -verbose
 
-  # An incremental route can stop on a pin of an untouched net whose neighbours moved (DRT-1231). The wire of that
-  # net is destroyed, so that the router plans the pin's access again, and the route is repeated.
-  set attempt 1
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -droute_end_iter $::env(DRT_END_ITERATION) \
-        -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
-        -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  # An incremental route can stop on a pin whose neighbours moved (DRT-1231), since the router keeps the old access
+  # points of untouched cells. Rerouting only that pin's net left 77 shorts behind the aborted pass, so every signal
+  # wire is destroyed instead and the whole design is routed again from the guides.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter $::env(DRT_END_ITERATION) \
+      -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {[llength $pins] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    if {[llength $pins] == 0} {
       error $message
     }
-    foreach {match pin_name} $pins {
-      set slash [string last / $pin_name]
-      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
       }
-      if {$inst eq "NULL"} {
-        utl::error FLW 404 "the router named $pin_name, which is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
       }
-      puts "ECO route attempt $attempt: [$net getName] rerouted for the access of $pin_name"
     }
-    incr attempt
+    puts "ECO: [expr {[llength $pins] / 2}] pins without access, $destroyed wires destroyed, full detailed route"
+    detailed_route \
+      -droute_end_iter $::env(DRT_END_ITERATION) \
+      -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
+      -verbose 1
   }
   if {![design_is_routed]} {
     utl::error FLW 401 "the ECO left unrouted nets"

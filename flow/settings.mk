@@ -53,7 +53,6 @@ export DRT_END_ITERATION = 64
 
 # ECO
 export ECO_HOLD_MARGIN = 10
-export ECO_ROUTE_ATTEMPTS = 4
 # The Vt swap leaves this much setup slack, because the port budgets follow the mean register clock arrival, which
 # moves a little when swapped flops load the tree differently.
 export ECO_VT_SETUP_MARGIN = 20
