@@ -159,11 +159,32 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0
      - 54,711
      - 7,929 cells + 4,213 macros
+   * - r11, global route
+     - global route, repair and fill
+     - 4
+     - +0.1
+     - 0
+     - +10.0
+     - 0
+     - not measured
+     - not recorded
+     - not recorded
+   * - r11, ECO
+     - ECO detailed route stopped (DRT-1231); continued by hand, 77 shorts
+     - 4
+     - +23.7 (ECO start)
+     - 0
+     - -2.3 (ECO start)
+     - 0
+     - 77 router markers
+     - not recorded
+     - not recorded
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
 ``r04_trial_clock_tree.rst`` (insertion estimate), ``r05_four_lanes.rst`` (the placed design),
 ``r06_clock_tree.rst`` (the tree stage), ``r07_first_full_pass.rst`` (runs A and B to GDS and the
 whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order chains and power),
-``r10_region_gates_signoff.rst`` (the region-gate design through sign-off, reset at power-up).
+``r10_region_gates_signoff.rst`` (the region-gate design through sign-off, reset at power-up),
+``r11_eco_pin_access.rst`` (the ECO's route stopped on a pin without access).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for run B.
