@@ -28,6 +28,68 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "ECO start: worst setup [format %.1f $setup_before] ps, worst hold [format %.1f $hold_before] ps"
 
+# HOLD BY VT SWAP
+# A hold miss of a few ps is mended by moving the LVT cells of its path, launch flop included, to their RVT twins.
+# This keeps placement and routing, since r11's buffer repair left an incremental route that would not close. Swaps
+# that take setup below its floor go back.
+proc worst_path_slack {delay} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
+set hold_swaps {}
+if {$hold_before < 0 && $hold_before > -$::env(ECO_VT_HOLD_RANGE) && $setup_before > 0} {
+  set setup_floor [expr {min($setup_before, $::env(ECO_VT_SETUP_MARGIN))}]
+  for {set pass 1} {$pass <= 8 && [worst_path_slack min] < 0} {incr pass} {
+    set swaps {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+          continue
+        }
+        set sta_inst [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $sta_inst]
+        set master [[$inst getMaster] getName]
+        set twin [string range $master 0 end-1]R
+        if {![string match *_L $master] || [[ord::get_db] findMaster $twin] eq "NULL" ||
+            [dict exists $swaps [$inst getName]]} {
+          continue
+        }
+        set clocked 0
+        foreach output [get_pins -of_objects $sta_inst -filter "direction == output"] {
+          if {[llength [get_property $output clocks]] > 0} {
+            set clocked 1
+          }
+        }
+        if {!$clocked} {
+          dict set swaps [$inst getName] [list $sta_inst $master $twin]
+        }
+      }
+    }
+    if {[dict size $swaps] == 0} {
+      break
+    }
+    dict for {name swap} $swaps {
+      replace_cell [lindex $swap 0] [lindex $swap 2]
+    }
+    if {[worst_path_slack max] < $setup_floor} {
+      dict for {name swap} $swaps {
+        replace_cell [lindex $swap 0] [lindex $swap 1]
+      }
+      puts "ECO hold swap pass $pass: [dict size $swaps] cells would take setup below [format %.1f $setup_floor] ps, undone"
+      break
+    }
+    lappend hold_swaps {*}[dict keys $swaps]
+    puts "ECO hold swap pass $pass: [dict size $swaps] cells to RVT, worst hold [format %.1f [worst_path_slack min]] ps"
+  }
+  set hold_before [worst_path_slack min]
+  set setup_before [worst_path_slack max]
+  puts "ECO after hold swaps: worst setup [format %.1f $setup_before] ps, worst hold [format %.1f $hold_before] ps"
+}
+
 # NET SIGNATURES
 # A net is rerouted when one of its pins has moved, changed master or joined or left it.
 proc net_signatures {} {

@@ -53,6 +53,8 @@ export DRT_END_ITERATION = 64
 
 # ECO
 export ECO_HOLD_MARGIN = 10
+# Hold misses down to this depth are mended by Vt swap before any buffer is added.
+export ECO_VT_HOLD_RANGE = 10
 # The Vt swap leaves this much setup slack, because the port budgets follow the mean register clock arrival, which
 # moves a little when swapped flops load the tree differently.
 export ECO_VT_SETUP_MARGIN = 20
