@@ -31,8 +31,9 @@ the retry ran to its last iteration and left 77 violations, all shorts on M2 and
 the die, not near the flop. We take the cause to be partial routes left by the aborted pass, but this
 was not checked. The run was stopped there, and no sign-off was made.
 
-The ECO now destroys every signal wire when the incremental route stops on DRT-1231, and routes
-the whole design again from the global-route guides, which recomputes every cell's access points.
+The next run (r12) routed the whole design again from the global-route guides after the same
+error, and ended with 77 violations too, so the partial routes were not the cause. The ECO now
+mends a small hold miss by Vt swap and keeps placement and routing (see r12).
 
 A second fault showed up when r11 was first resumed. ORFS lists the netlists present in the
 results folder in ``RESULTS_V``, so the stamped settings changed as soon as ``3_scan.v`` existed,

@@ -179,6 +179,26 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 77 router markers
      - not recorded
      - not recorded
+   * - r12, ECO with buffer repair
+     - full reroute after DRT-1231, 77 router markers; stopped
+     - 4
+     - +23.7 (ECO start)
+     - 0
+     - -2.3 (ECO start)
+     - 0
+     - 77 router markers
+     - not recorded
+     - not recorded
+   * - r12, sign-off
+     - GDS, ``signoff run`` (SIGNOFF PASS), own checks pass
+     - 4
+     - +20.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 54,468
+     - 7,909 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
@@ -186,5 +206,6 @@ Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_fir
 ``r06_clock_tree.rst`` (the tree stage), ``r07_first_full_pass.rst`` (runs A and B to GDS and the
 whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order chains and power),
 ``r10_region_gates_signoff.rst`` (the region-gate design through sign-off, reset at power-up),
-``r11_eco_pin_access.rst`` (the ECO's route stopped on a pin without access).
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for run B.
+``r11_eco_pin_access.rst`` (the ECO's route stopped on a pin without access),
+``r12_signoff.rst`` (sign-off, hold by Vt swap in the ECO, leakage recovery, power and hold buffers).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for r12.

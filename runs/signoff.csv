@@ -1,20 +1,20 @@
 name,figure,value
 maracaibo_rc,bench_coefficients_per_cycle,1.934
-maracaibo_rc,bench_decision_latency_cycles,153
-maracaibo_rc,bench_load_end_ns,49233
+maracaibo_rc,bench_decision_latency_cycles,155
+maracaibo_rc,bench_load_end_ns,49235
 maracaibo_rc,bench_load_start_ns,1394
 maracaibo_rc,bench_window_end_ns,10805
 maracaibo_rc,bench_window_start_ns,1395
-maracaibo_rc,cell_area_um2,8119.81
+maracaibo_rc,cell_area_um2,7909.18
 maracaibo_rc,core_area_um2,21157.3
 maracaibo_rc,die_area_um2,22458.6
 maracaibo_rc,excepted_endpoints,812
 maracaibo_rc,exceptions,14
-maracaibo_rc,hold_slack_ns,0.005473
+maracaibo_rc,hold_slack_ns,0.004513
 maracaibo_rc,max_delays_ns,0.941
 maracaibo_rc,period_ns,0.941
-maracaibo_rc,power_mw,25.0516
-maracaibo_rc,setup_slack_ns,0.025886
-maracaibo_rc,synth_cells,54067
-maracaibo_rc,timed_endpoints,34312
-maracaibo_rc,wire_length_um,249775
+maracaibo_rc,power_mw,23.7816
+maracaibo_rc,setup_slack_ns,0.020065
+maracaibo_rc,synth_cells,54242
+maracaibo_rc,timed_endpoints,33964
+maracaibo_rc,wire_length_um,270919

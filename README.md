@@ -5,7 +5,9 @@ every transform coefficient of a 32-pixel CTU row at each candidate QP offset in
 estimates the coded bits from level statistics, corrects the estimate by the previous frame's
 measured ratio for the same row, and picks one QP offset per row from a virtual-buffer check,
 before the row's entropy pass. It is one flat block on ASAP7 at 1.0625 GHz (941 ps), with six
-`fakeram_256x64` SRAMs and four candidate lanes.
+`fakeram_256x64` SRAMs and four candidate lanes. The core clock is gated at two levels, a
+region gate for each of ingest, lanes and control and a stage gate for each register group
+below them.
 
 ![final layout](runs/final.png)
 
@@ -15,90 +17,129 @@ review table is `doc/design_review.rst` and the notes for chip integration are
 
 ## Targets and results
 
-The layout reaches GDS, and the whole `signoff run` passes in both modes (SIGNOFF PASS, run B of
-r07). The design is **not yet accepted** against every target of the specification, because three
-of the project's own checks miss: idle and 4K30 power against full load, and clock skew at SS.
-Each miss is listed in `signoff/pending` with its figure.
+The layout reaches GDS, `signoff run` gives **SIGNOFF PASS** in both modes, and every own check
+passes (r12). The block is signed off against the specification's targets. Release 1.0 is
+described below.
 
 | target (the specification's) | measured | run |
 | --- | --- | --- |
-| clock 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +25.9 ps at SS, TNS 0, both modes (sign-off, extracted) | r07 B |
-| hold at FF, 8 ps uncertainty | +5.5 ps (sign-off) | r07 B |
-| about 50,000 placed cells | 57,109 placed cells (54,067 synthesized), four lanes | r07 B |
-| 3:2 die, 54% starting utilization | core 178.1 x 118.8 um at 54%, 59% at sign-off | r07 B |
-| decision at most 170 cycles after a row's last coefficient | 153 cycles (bench, every run, also on the final netlist) | sign-off |
-| two coefficients a cycle (at least 1.9 reported at 16 CTUs wide) | 1.934 | sign-off |
+| clock 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +20.1 ps at SS, TNS 0, both modes (sign-off, extracted) | r12 |
+| hold at FF, 8 ps uncertainty | +4.5 ps (sign-off) | r12 |
+| about 50,000 placed cells | 54,468 placed cells (54,242 synthesized), four lanes | r12 |
+| 3:2 die, 54% starting utilization, die area at most 22,460 um2 | die 182.412 x 123.12 um (22,459 um2), core 178.1 x 118.8 um, 57.7% at sign-off | r12 |
+| decision at most 170 cycles after a row's last coefficient | 155 cycles (bench, every run, also on both netlists) | r12 |
+| two coefficients a cycle (at least 1.9 reported at 16 CTUs wide) | 1.934 | r12 |
 | row-end drain at most 384 stall cycles a row | 384 | r03 |
-| clock insertion at most 350 ps at SS | 304.3 ps (routed, own check) | r07 B |
-| clock skew at most 80 ps at SS and FF | **88.6 ps at SS (miss)**, 59.9 ps at FF (own check, latest minus earliest sink) | r07 B |
-| clock-pin slew at typical at most 60 ps (sign-off) | 53.1 ps | r07 B |
-| at least 92% of flops behind clock gates | 98.21% | r07 B |
-| SLVT at most 32% of cells | 0% | r07 B |
-| idle power at most 15%, 4K30 at most 35% of full load | **idle 30.5% (miss)**, **4K30 42.4% (miss)** of 6.847 mW (standard cells, SS, 100 C) | r07 B |
-| static IR drop at most 3% per rail | 2.42% (sign-off) | r07 B |
-| signals on M1 to M7, power on M8 and M9 | held (sign-off routing) | r07 B |
-| scan shift through every chain, no unknown control output after reset | pass (own checks on the final netlist) | r07 B |
-| bench, coverage and mutants | every run passes; line 99.8%, branch 99.6%; mutants 30 of 30 in the draw, control mutants 18 of 20 | sign-off, `make ci` |
+| clock insertion at most 350 ps at SS | 329.2 ps (routed, own check) | r12 |
+| clock skew at most 80 ps at SS and FF | 58.6 ps at SS, 43.4 ps at FF (own check, latest minus earliest sink) | r12 |
+| clock-pin slew at typical at most 60 ps (sign-off) | 47.8 ps | r12 |
+| at least 92% of flops behind clock gates | 99.44% | r12 |
+| SLVT at most 32% of cells | 0% (16,238 cells moved from LVT to RVT for leakage) | r12 |
+| idle power at most 15%, 4K30 at most 35% of full load | idle 8.0%, 4K30 25.4% of 5.596 mW (standard cells, SS, 100 C, own check) | r12 |
+| static IR drop at most 3% per rail | 2.03% on VDD, 1.71% on VSS (sign-off) | r12 |
+| signals on M1 to M7, power on M8 and M9 | held (sign-off routing) | r12 |
+| scan shift through every chain, no unknown control output after reset | pass (own checks on the final netlist) | r12 |
+| bench, coverage and mutants | every run passes on RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30 in the draw, control mutants 18 of 20 | r12, `make ci` |
 
-Figures come from `make signoff` at the committed files (`build/signoff/maracaibo_rc/report.json`
-and `build/flow/reports/`); `runs/signoff.csv` holds the recorded sign-off figures. The DRC deck
-ran on 50 of the die's 247 windows, as `signoff` samples them, and no LVS deck exists for ASAP7
-(`signoff` traces the GDS's metal to the cells' pins instead).
+Figures come from `make signoff` in a fresh clone (r12, at commit `8177d52`; see its run record):
+`build/signoff/maracaibo_rc/report.json` for the sign-off and `build/flow/reports/` for the own
+checks. `runs/signoff.csv` holds the figures that this run recorded. The DRC deck ran on 50 of
+the die's 247 windows, as `signoff` samples them, and no LVS deck exists for ASAP7 (`signoff`
+traces the GDS's metal to the cells' pins instead). SRAM power comes from the fakeram's typical
+view only, so every figure that includes it is an estimate, and the power ratios count standard
+cells only.
+
+## Open items and known weaknesses
+
+- Two mutants of the draw change only power, and the bench cannot see them: the lanes gate's
+  enable stuck at 1 (`rc_clock_gate.v` line 9, survivor 14) and the control region's open
+  condition stuck at 1 (`rc_region_gate.v` line 16, survivor 17). `make gate_probe` (in CI) fails
+  on both, since it checks each gate's open cycles against the bench; `signoff`'s mutant run does
+  not include it.
+- The control mutant at `rc_history.v` line 83 (survivor 105) is proven equivalent only under the
+  controller's write order, which is assumed, not proven (`make formal`, job `m105_if_ordered`,
+  with a counterexample without the assumption). It stays listed.
+- The control mutant at `rc_history.v` line 37 (survivor 91) is proven equivalent at the block's
+  outputs, and the lane mutant at `rc_lane.v` line 26 (survivor 4) is proven unable to act once
+  the frame command unit has seen a reset edge (`make formal`). `signoff` still counts both as
+  survivors.
+- Four compare points of the RTL-to-netlist check (`u_config_cdc` status holding bits) rest on
+  20,000 random cycles rather than a proof.
+- The trunk segment of the clock tree (root buffer to stage gate, region gate included) is over
+  the specification's 165 ps segment budget, while the total insertion is within 350 ps.
+- The ECO's buffer repair is not safe to route. In r11 and r12 its incremental detailed route
+  stopped on a pin without access (DRT-1231), and a full reroute from the guides still left 77
+  violations. The ECO now mends hold misses of up to 10 ps by Vt swap, with no change of
+  placement or routing, and a deeper miss would still go to buffer repair.
+- r12 was started again twice at the ECO, after the two ECO fixes, in the same build. The stages
+  before the ECO were built at an earlier commit whose inputs to them are unchanged. An
+  uninterrupted clean `make signoff` at the release commit has not been run.
+- Not covered by `signoff` here: the DRC deck ran on 50 of 247 windows, and 18 rules that stock
+  blocks also break are not judged; ASAP7 has no LVS deck; SRAM timing and power come from
+  typical-only views; power activity has no glitches; shift mode was not searched for crossings.
 
 ## RTL freeze
 
-The RTL is frozen at commit `cfa1780` (the last change to `rtl/`). Coverage runs in CI with the
-bench and mutants. Later RTL changes need a reason from a report, a review or a failing test. One
-such reason is open: the power ratios (r07) call for a clock gate at the root of the core tree,
-closed while no row is in flight, since the tree above the existing gates is about 70% of idle
-power.
+The RTL was frozen at commit `cfa1780`. Three changes followed, each with its reason:
 
-## Open items
+- Region clock gates for ingest, lanes and control, with holding registers on the input links
+  and read bursts in the reader, because idle and 4K30 power missed their ratios on run B
+  (r07). The plan was reviewed before the RTL (`doc/design_review.rst`, DR-13 to DR-22).
+- The decision's valid register moved to the root clock, because the gate-level bench on the
+  synthesized netlist found `m_dec_valid` high in the second cycle of reset with random
+  power-up values (r10).
+- The control region opens on the count pin's valid instead of the count transfer, because that
+  path was the block's worst at sign-off (+7.6 ps at SS, r10).
 
-- Idle and 4K30 power miss their ratios (above). The fix is the RTL change named under RTL freeze.
-- Clock skew at SS is 88.6 ps. The slowest sinks sit behind clock gates that the tree stage split
-  for slew, which added loads to their leaf buffers (trunk 212.5 ps against 165). The leaf buffers
-  need resizing or the split gates a leaf of their own.
-- Two control mutants survive (`rc_history.v` lines 37 and 83). We believe both are equivalent
-  (no port-visible difference is possible), but this is an argument, not a proof.
-- Four compare points of the RTL check (`u_config_cdc` status bits) rest on 20,000 random cycles
-  rather than a proof.
-- The lanes are placed as blobs, not as the horizontal stripes of the floorplan.
-- The controller is the largest unit outside the lanes (about 17,000 cells), mostly its
-  32-entry outstanding-decision table.
-- Setup margin at SS is 25.9 ps. The worst paths are in the controller, launched by scan flops
-  (SDFHx1) with slow outputs.
+The function is unchanged by all three, and the reference model is the same.
 
 ## Using it
 
 Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts with the
-ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and Python 3
-with pytest.
+ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with SymbiYosys and Z3, Verilator, Icarus Verilog,
+KLayout and Python 3 with pytest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (about 16 minutes on 15 cores): the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its constraint, macro and supply checks, the floorplan and scan-readiness check, and `signoff run --early` on the placed database |
+| `make ci` | the test command that CI runs (about 15 minutes on 15 cores): the model's tests, the gate probe, the mutant proofs, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its constraint, macro and supply checks, the floorplan and scan-readiness check, and `signoff run --early` on the placed database |
 | `make bench` | the top-level bench through `signoff` |
+| `make gate_probe` | the region-gate probe: a bench top that aims a transfer at each gate's closing edge |
+| `make formal` | the equivalence proofs of the surviving mutants, each with a control that must fail |
 | `make cases` | regenerates the bench cases in `tests/cases/` from their `scenario.json` with the reference model |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement in `build/flow` |
-| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | scan stitching, clock tree with timing repair, global route with repair and fill, detailed route, the ECO on the routed and extracted database, the final database with its DEF, netlist and SPEF, and the GDS |
+| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make final`, `make gds` | scan stitching, clock tree with timing repair, global route with repair and fill, detailed route, the ECO on the routed and extracted database, the Vt swap for leakage, the final database with its DEF, netlist and SPEF, and the GDS |
 | `make signoff` | everything above from the committed files, then `signoff run signoff/maracaibo_rc.toml` with every check in both modes, then the project's own checks |
 | `make own_checks` | the own checks on the final database: scan shift, four-state reset, clock insertion, skew and slew, gated-flop and SLVT shares, and the power ratios |
-| `make check_floorplan`, `make early`, `make image` | floorplan rules, early sign-off and the layout picture on the placed database |
+| `make hold_buffers` | the hold buffers of the final database by class |
+| `make handoff` | the integration views from the final database into `build/handoff` |
+| `make check_floorplan`, `make early`, `make image` | floorplan rules, early sign-off and the layout picture |
 
 `build/` is a plain folder or a link to a cache folder; every result is rebuilt from the committed
 files, and a stage is redone when the content of its inputs changes.
+
+## Release
+
+Release 1.0 is the commit that carries this README, tagged `v1.0`. `signoff run
+signoff/maracaibo_rc.toml --release` on the r12 build, with the figures that r12 recorded in
+`runs/signoff.csv` and an empty pending list, gave SIGNOFF PASS (29 checks, the record check
+included). Nothing is open in `signoff/pending`.
+
+The views for chip integration are not committed. `make signoff` followed by `make handoff`
+rebuilds them into `build/handoff`: the GDS, an abstract LEF, Liberty models in `func` at SS and FF,
+the final netlist, SPEF for each corner and one SDC for each mode. Their use is described in
+`doc/integration.rst`.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
 | `rtl/` | the Verilog, one module per file |
-| `tb/` | the top-level testbench and the simulation models of the SRAM and clock gate |
+| `tb/` | the top-level testbench, the gate probe and the simulation models of the SRAM and clock gate |
 | `model/` | the Python reference model and the case generator |
 | `tests/` | generated bench cases (`tests/cases/`), the model's tests, scan and reset-check benches |
+| `formal/` | the mutant proofs |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | ORFS synthesis settings and the own OpenROAD stages |
+| `flow/` | ORFS synthesis settings, the own OpenROAD stages and the hand-off scripts |
 | `scripts/` | own checks of what `signoff` does not measure |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table, run records and the layout picture |
