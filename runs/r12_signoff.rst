@@ -234,6 +234,25 @@ then took standard-cell leakage at idle from 0.461 to 0.196 mW, and the stage's 
 RVT, and left the clock tree, the synchronizers and cells with an output slew above 150 ps on LVT.
 Setup stayed at +20.1 ps and hold at +4.5 ps in sign-off.
 
+Release check
+-------------
+
+After the sign-off run, ``signoff run signoff/maracaibo_rc.toml --release -j 8`` ran on the same
+build, with the figures just recorded and an empty pending list, in 19.5 minutes:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS maracaibo_rc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=54242 die_area_um2=22459 core_area_um2=21157 cell_area_um2=7909.2
+   wire_length_um=2.7092e+05 power_mw=23.782 period_ns=0.941 setup_slack_ns=0.020065
+   hold_slack_ns=0.004513 timed_endpoints=33964 exceptions=14 excepted_endpoints=812
+
+Its figures equal those of the sign-off run and of the README's table. The second part of r12,
+from the ECO to the end of the own checks, took 42 minutes on 8 threads. The first part, from an
+empty build to the stopped ECO route, took two hours, of which about an hour went to the ECO's
+failed routes.
+
 Not run or not judged
 ---------------------
 

@@ -18,8 +18,8 @@ review table is `doc/design_review.rst` and the notes for chip integration are
 ## Targets and results
 
 The layout reaches GDS, `signoff run` gives **SIGNOFF PASS** in both modes, and every own check
-passes (r12). The block is signed off against the specification's targets. Release 1.0 is
-described below.
+passes (r12). Every target of the specification is met. Release 1.0 waits for one uninterrupted
+clean run (see Release).
 
 | target (the specification's) | measured | run |
 | --- | --- | --- |
@@ -119,15 +119,17 @@ files, and a stage is redone when the content of its inputs changes.
 
 ## Release
 
-Release 1.0 is the commit that carries this README, tagged `v1.0`. `signoff run
-signoff/maracaibo_rc.toml --release` on the r12 build, with the figures that r12 recorded in
-`runs/signoff.csv` and an empty pending list, gave SIGNOFF PASS (29 checks, the record check
-included). Nothing is open in `signoff/pending`.
+Release 1.0 is prepared but not yet tagged. `signoff run signoff/maracaibo_rc.toml --release` on
+the r12 build, with the figures that r12 recorded in `runs/signoff.csv` and an empty pending list,
+gave SIGNOFF PASS (29 checks, the record check included; see the r12 run record). The release
+still needs one uninterrupted `make signoff` from a clean checkout with an empty build folder at
+the release commit, followed by the `--release` run, because r12 was started again at the ECO
+after two fixes.
 
 The views for chip integration are not committed. `make signoff` followed by `make handoff`
 rebuilds them into `build/handoff`: the GDS, an abstract LEF, Liberty models in `func` at SS and FF,
-the final netlist, SPEF for each corner and one SDC for each mode. Their use is described in
-`doc/integration.rst`.
+the final netlist, SPEF for each corner and one SDC for each mode. They were last built from the
+r12 database, and their use is described in `doc/integration.rst`.
 
 ## Layout of the repository
 
