@@ -9,8 +9,8 @@ clocks, resets and register ring are on the north edge, and the scan ports are o
 Port fields and cycle timing are given in the maracaibo-rc interface document, and reset and
 clock behaviour in the maracaibo-rc specification.
 
-The figures in these notes come from run B of the first full pass (r07 B), and each is marked
-with its run. They will be renewed after the closure run.
+The figures in these notes come from r12, the run that signed the block off, and each is marked
+with its run.
 
 Pins
 ====
@@ -18,7 +18,7 @@ Pins
 Signal pins are on M4 on the east and west edges and on M5 on the north and south edges. The
 ``clk`` pin is on the north edge 1.98 um from the northwest corner, where the encoder's clock
 spine taps it (the specification allows 5 um). The table below was printed from the final
-database of r07 B by ``scripts/pin_table.tcl`` (``make pin_table``). Locations are pin centres in
+database of r12 by ``scripts/pin_table.tcl`` (``make pin_table``). Locations are pin centres in
 um, counted from the west end of the north and south edges and from the south end of the east and
 west edges. A bus gives the span of its bits, and the LEF gives every bit.
 
@@ -205,40 +205,40 @@ from our own clock check (late arrivals with the 5% derate), and the mean comes 
      - Run
    * - ``clk``
      - SS
-     - 304.3
-     - 215.7
-     - 88.6
-     - 238.9
-     - r07 B
+     - 329.2
+     - 270.6
+     - 58.6
+     - 275.1
+     - r12
    * - ``clk``
      - FF
-     - 199.1
-     - 139.2
-     - 59.9
-     - 152.6
-     - r07 B
+     - 209.5
+     - 166.0
+     - 43.4
+     - 171.4
+     - r12
    * - ``ring_clk``
      - SS
-     - 182.4
-     - 144.6
-     - 37.8
-     - 148.2
-     - r07 B
+     - 137.7
+     - 111.0
+     - 26.7
+     - 117.0
+     - r12
    * - ``ring_clk``
      - FF
-     - 105.2
-     - 84.3
-     - 20.9
-     - 87.4
-     - r07 B
+     - 87.3
+     - 69.6
+     - 17.8
+     - 73.3
+     - r12
 
-The insertion delay is within the specification's 350 ps. The skew of ``clk`` at SS is 8.6 ps
-over its 80 ps limit and is an open item of the block. The slowest sinks sit behind split clock
-gates in the controller at the east edge.
+Insertion delay and skew are within the specification's 350 ps and 80 ps at both corners. The
+slowest sinks are the read-data registers of CTU buffer B, behind its read gate in the channel
+between the buffer's SRAMs at the southwest, the far end of the tree from the clock pin.
 
 The neighbours' registers should be clocked at the block's mean arrival, not at its pin, because
-the port budgets count from that mean. The registers on port paths sit within 36 ps of the mean
-of ``clk`` at SS (sign-off, r07 B).
+the port budgets count from that mean. The registers on port paths sit within 24.2 ps of the mean
+of ``clk`` at SS (sign-off, r12).
 
 Port budgets
 ============
@@ -290,11 +290,11 @@ driver on every input and 10 fF on every output.
 The shift budgets are 40% of the 10 ns shift period. In ``func`` the scan ports get 40% of the
 core period, although ``scan_en`` is held low there.
 
-To turn a budget into a time at the pins, add the mean arrival of the clock. At SS a coefficient
-beat must therefore reach the west pins within 238.9 + 376 = 614.9 ps of the ``clk`` edge at the
-clock pin, and an output is valid at the pin no later than 941 - 28 - 424 + 238.9 = 727.9 ps after
-it, with 28 ps of setup uncertainty. With the Liberty models the top level needs no such sums,
-because their port arcs include the block's clock tree.
+To turn a budget into a time at the pins, add the mean arrival of the clock (275.1 ps for ``clk``
+at SS, r12). At SS a coefficient beat must therefore reach the west pins within 275.1 + 376 =
+651.1 ps of the ``clk`` edge at the clock pin, and an output is valid at the pin no later than
+941 - 28 - 424 + 275.1 = 764.1 ps after it, with 28 ps of setup uncertainty. With the Liberty
+models the top level needs no such sums, because their port arcs include the block's clock tree.
 
 Resets
 ======
@@ -387,30 +387,30 @@ so shift never writes an array. ``scan_en`` must be low in functional operation.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 2,560
+     - 2,566
      - same
-     - r07 B
+     - r12
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 2,562
+     - 2,566
      - same
-     - r07 B
+     - r12
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 2,561
+     - 2,567
      - inverted
-     - r07 B
+     - r12
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``ring_clk``
      - 380
      - same
-     - r07 B
+     - r12
 
 Every scan flop (``SDFHx1``) has only an inverting output, so the polarity at ``scan_out`` follows
 the number of inversions along the chain, which the chain record of the scan stage counts. The
@@ -443,11 +443,11 @@ The M9 straps are the supply pins of the database. The LEF gives the M8 straps a
 well, so that the chip grid can join the block on either layer. Signals never use M8 or M9, and
 the LEF obstructs M1 to M7 over the whole block.
 
-The sign-off's static IR drop inside the block, fed at every M9 strap, is 2.42% (15.3 mV) on VDD
-and 1.88% (11.8 mV) on VSS against the specification's 3% per rail (r07 B). The worst point is at
-the root clock buffer near the northwest corner. The run drew 25.1 mW on the workload at SS. Of
-this, 18.4 mW is SRAM power, 3.4 mW from the SRAM's own view and 2.5 mW added for every SRAM as
-active. The chip grid's drop down to the M9 straps adds to the block's own, so the chip's budget
+The sign-off's static IR drop inside the block, fed at every M9 strap, is 2.03% (12.8 mV) on VDD
+and 1.71% (10.7 mV) on VSS against the specification's 3% per rail (r12). The worst point is at
+the root clock buffer near the northwest corner. In r12 the block drew 23.8 mW on the workload
+at SS. Of this, 18.4 mW is SRAM power, 3.4 mW from the SRAM's own view and 2.5 mW added for every
+SRAM as active. The chip grid's drop down to the M9 straps adds to the block's own, so the chip's budget
 must leave room for it.
 
 .. list-table::
@@ -459,20 +459,20 @@ must leave room for it.
      - Limit
      - Run
    * - Full load, two coefficients every cycle (``workload``)
-     - 6.847 mW
+     - 5.596 mW
      - 100%
      -
-     - r07 B
+     - r12
    * - 4K30 input rate (``rate4k30``)
-     - 2.900 mW
-     - 42.4% (miss)
+     - 1.420 mW
+     - 25.4%
      - 35%
-     - r07 B
+     - r12
    * - Idle, configured, no beats (``idle``)
-     - 2.089 mW
-     - 30.5% (miss)
+     - 0.447 mW
+     - 8.0%
      - 15%
-     - r07 B
+     - r12
 
 Standard-cell figures are at SS, 0.63 V, 100 C with the named bench run's activity. The SRAM
 power rests on the SRAM's typical-only model, so it is an estimate, and so are the total power
@@ -538,12 +538,12 @@ Notes on the views:
   the cell views differ between the corners.
 * Each timing model is written in a session with only its own corner loaded, and from constraints
   without input drivers or derates, so that the top level applies its own. The models carry the
-  clock tree as its shortest and longest path: 179.2 and 273.8 ps for ``clk`` and 116.9 and
-  162.7 ps for ``ring_clk`` at SS, and 120.0 and 182.8 ps and 70.4 and 95.2 ps at FF (rising
-  edge, no derate, r07 B). The models have no supply pins, and the LEF carries them.
+  clock tree as its shortest and longest path: 229.2 and 297.4 ps for ``clk`` and 87.9 and
+  120.2 ps for ``ring_clk`` at SS, and 143.8 and 192.6 ps and 57.4 and 78.2 ps at FF (rising
+  edge, no derate, r12). The models have no supply pins, and the LEF carries them.
 * The SDC files name the register nearest the mean clock arrival as ``-reference_pin`` of every
   budget, so they are read with the netlist, not with the models. In ``shift`` that register and
-  its mean are taken over the ungated registers only (249.2 ps for ``clk`` at SS, r07 B), because
+  its mean are taken over the ungated registers only (265.7 ps for ``clk`` at SS, r12), because
   OpenSTA passes no clock edge through a clock gate whose test enable is held high.
 * The SRAM has only a typical view. No port arc passes through an SRAM, because every port is
   registered beside its pin.
