@@ -10,7 +10,8 @@ Port fields and cycle timing are given in the maracaibo-rc interface document, a
 clock behaviour in the maracaibo-rc specification.
 
 The figures in these notes come from r12, the run that signed the block off, and each is marked
-with its run.
+with its run. r13, the clean run of release 1.0, built the same netlist and layout byte for byte
+and gave the same figures and the same views.
 
 Pins
 ====
@@ -547,3 +548,8 @@ Notes on the views:
   OpenSTA passes no clock edge through a clock gate whose test enable is held high.
 * The SRAM has only a typical view. No port arc passes through an SRAM, because every port is
   registered beside its pin.
+* The worst hold slack inside the block is +4.5 ps at FF (sign-off, r12), with the clock pin
+  driven by a ``BUFx4_ASAP7_75t_R``. The block has not been timed flat inside a chip. There the
+  slew at the clock pin and the parasitics at the edge come from the chip, and a few ps of this
+  margin could be lost, so the top should time the block flat at FF (netlist and SPEF) as well as
+  with the model.

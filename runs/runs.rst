@@ -199,6 +199,16 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0
      - 54,468
      - 7,909 cells + 4,213 macros
+   * - r13, release
+     - clean run at the release commit: GDS, ``signoff run`` and ``--release`` (SIGNOFF PASS), own checks pass, hand-off views
+     - 4
+     - +20.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 54,468
+     - 7,909 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
@@ -207,5 +217,6 @@ Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_fir
 whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order chains and power),
 ``r10_region_gates_signoff.rst`` (the region-gate design through sign-off, reset at power-up),
 ``r11_eco_pin_access.rst`` (the ECO's route stopped on a pin without access),
-``r12_signoff.rst`` (sign-off, hold by Vt swap in the ECO, leakage recovery, power and hold buffers).
+``r12_signoff.rst`` (sign-off, hold by Vt swap in the ECO, leakage recovery, power and hold buffers),
+``r13_release.rst`` (the uninterrupted clean run of release 1.0, equal to r12).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for r12.

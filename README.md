@@ -18,32 +18,34 @@ review table is `doc/design_review.rst` and the notes for chip integration are
 ## Targets and results
 
 The layout reaches GDS, `signoff run` gives **SIGNOFF PASS** in both modes, and every own check
-passes (r12). Every target of the specification is met. Release 1.0 waits for one uninterrupted
-clean run (see Release).
+passes (r12, and again in r13, the clean run of release 1.0). Every target of the specification
+is met. Release 1.0 is signed off (see Release).
 
 | target (the specification's) | measured | run |
 | --- | --- | --- |
-| clock 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +20.1 ps at SS, TNS 0, both modes (sign-off, extracted) | r12 |
-| hold at FF, 8 ps uncertainty | +4.5 ps (sign-off) | r12 |
-| about 50,000 placed cells | 54,468 placed cells (54,242 synthesized), four lanes | r12 |
-| 3:2 die, 54% starting utilization, die area at most 22,460 um2 | die 182.412 x 123.12 um (22,459 um2), core 178.1 x 118.8 um, 57.7% at sign-off | r12 |
-| decision at most 170 cycles after a row's last coefficient | 155 cycles (bench, every run, also on both netlists) | r12 |
-| two coefficients a cycle (at least 1.9 reported at 16 CTUs wide) | 1.934 | r12 |
+| clock 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +20.1 ps at SS, TNS 0, both modes (sign-off, extracted) | r12, r13 |
+| hold at FF, 8 ps uncertainty | +4.5 ps (sign-off) | r12, r13 |
+| about 50,000 placed cells | 54,468 placed cells (54,242 synthesized), four lanes | r12, r13 |
+| 3:2 die, 54% starting utilization, die area at most 22,460 um2 | die 182.412 x 123.12 um (22,459 um2), core 178.1 x 118.8 um, 57.7% at sign-off | r12, r13 |
+| decision at most 170 cycles after a row's last coefficient | 155 cycles (bench, every run, also on both netlists) | r12, r13 |
+| two coefficients a cycle (at least 1.9 reported at 16 CTUs wide) | 1.934 | r12, r13 |
 | row-end drain at most 384 stall cycles a row | 384 | r03 |
-| clock insertion at most 350 ps at SS | 329.2 ps (routed, own check) | r12 |
-| clock skew at most 80 ps at SS and FF | 58.6 ps at SS, 43.4 ps at FF (own check, latest minus earliest sink) | r12 |
-| clock-pin slew at typical at most 60 ps (sign-off) | 47.8 ps | r12 |
-| at least 92% of flops behind clock gates | 99.44% | r12 |
-| SLVT at most 32% of cells | 0% (16,238 cells moved from LVT to RVT for leakage) | r12 |
-| idle power at most 15%, 4K30 at most 35% of full load | idle 8.0%, 4K30 25.4% of 5.596 mW (standard cells, SS, 100 C, own check) | r12 |
-| static IR drop at most 3% per rail | 2.03% on VDD, 1.71% on VSS (sign-off) | r12 |
-| signals on M1 to M7, power on M8 and M9 | held (sign-off routing) | r12 |
-| scan shift through every chain, no unknown control output after reset | pass (own checks on the final netlist) | r12 |
-| bench, coverage and mutants | every run passes on RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30 in the draw, control mutants 18 of 20 | r12, `make ci` |
+| clock insertion at most 350 ps at SS | 329.2 ps (routed, own check) | r12, r13 |
+| clock skew at most 80 ps at SS and FF | 58.6 ps at SS, 43.4 ps at FF (own check, latest minus earliest sink) | r12, r13 |
+| clock-pin slew at typical at most 60 ps (sign-off) | 47.8 ps | r12, r13 |
+| at least 92% of flops behind clock gates | 99.44% | r12, r13 |
+| SLVT at most 32% of cells | 0% (16,238 cells moved from LVT to RVT: 2 for hold in the ECO, 16,236 for leakage) | r12, r13 |
+| idle power at most 15%, 4K30 at most 35% of full load | idle 8.0%, 4K30 25.4% of 5.596 mW (standard cells, SS, 100 C, own check) | r12, r13 |
+| static IR drop at most 3% per rail | 2.03% on VDD, 1.71% on VSS (sign-off) | r12, r13 |
+| signals on M1 to M7, power on M8 and M9 | held (sign-off routing) | r12, r13 |
+| scan shift through every chain, no unknown control output after reset | pass (own checks on the final netlist) | r12, r13 |
+| bench, coverage and mutants | every run passes on RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30 in the draw, control mutants 18 of 20 | r12, r13, `make ci` |
 
 Figures come from `make signoff` in a fresh clone (r12, at commit `8177d52`; see its run record):
 `build/signoff/maracaibo_rc/report.json` for the sign-off and `build/flow/reports/` for the own
-checks. `runs/signoff.csv` holds the figures that this run recorded. The DRC deck ran on 50 of
+checks. `runs/signoff.csv` holds the figures that this run recorded. r13, the uninterrupted clean
+run at commit `2078a80`, gave every figure again: its netlists and DEF equal r12's byte for byte,
+and its sign-off matched the recorded figures. The DRC deck ran on 50 of
 the die's 247 windows, as `signoff` samples them, and no LVS deck exists for ASAP7 (`signoff`
 traces the GDS's metal to the cells' pins instead). SRAM power comes from the fakeram's typical
 view only, so every figure that includes it is an estimate, and the power ratios count standard
@@ -71,9 +73,8 @@ cells only.
   stopped on a pin without access (DRT-1231), and a full reroute from the guides still left 77
   violations. The ECO now mends hold misses of up to 10 ps by Vt swap, with no change of
   placement or routing, and a deeper miss would still go to buffer repair.
-- r12 was started again twice at the ECO, after the two ECO fixes, in the same build. The stages
-  before the ECO were built at an earlier commit whose inputs to them are unchanged. An
-  uninterrupted clean `make signoff` at the release commit has not been run.
+- Hold inside the block has +4.5 ps at FF. The block has not been timed flat inside a chip,
+  where the chip's clock-pin slew and edge parasitics could take a few ps of it.
 - Not covered by `signoff` here: the DRC deck ran on 50 of 247 windows, and 18 rules that stock
   blocks also break are not judged; ASAP7 has no LVS deck; SRAM timing and power come from
   typical-only views; power activity has no glitches; shift mode was not searched for crossings.
@@ -119,17 +120,18 @@ files, and a stage is redone when the content of its inputs changes.
 
 ## Release
 
-Release 1.0 is prepared but not yet tagged. `signoff run signoff/maracaibo_rc.toml --release` on
-the r12 build, with the figures that r12 recorded in `runs/signoff.csv` and an empty pending list,
-gave SIGNOFF PASS (29 checks, the record check included; see the r12 run record). The release
-still needs one uninterrupted `make signoff` from a clean checkout with an empty build folder at
-the release commit, followed by the `--release` run, because r12 was started again at the ECO
-after two fixes.
+Release 1.0 is the commit tagged `v1.0`. Its run is r13 (see its run record): in a fresh clone at
+commit `2078a80` with an empty build folder, `make signoff THREADS=8` went from synthesis to GDS,
+gave SIGNOFF PASS with 29 checks, the record check against `runs/signoff.csv` included, and
+passed every own check, in 77 minutes. `signoff run signoff/maracaibo_rc.toml --release` then gave
+SIGNOFF PASS with 29 checks and an empty pending list in 13 minutes, and `make handoff` built and
+loaded every view. The commits between `2078a80` and the tag change only `runs/`, this README
+and `doc/integration.rst`.
 
 The views for chip integration are not committed. `make signoff` followed by `make handoff`
 rebuilds them into `build/handoff`: the GDS, an abstract LEF, Liberty models in `func` at SS and FF,
-the final netlist, SPEF for each corner and one SDC for each mode. They were last built from the
-r12 database, and their use is described in `doc/integration.rst`.
+the final netlist, SPEF for each corner and one SDC for each mode. Their use is described in
+`doc/integration.rst`.
 
 ## Layout of the repository
 
