@@ -22,8 +22,10 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
 
+source flow/spares.tcl
+
 # LANE REGIONS
-# Repair buffers join no group. One that lands inside a lane's fence is added to that lane, or the legalizer would
+# Repair buffers and spare cells join no group. One that lands inside a lane's fence is added to that lane, or the legalizer would
 # push it out to the nearest channel.
 set block [ord::get_db_block]
 set adopted 0

@@ -31,6 +31,12 @@ set clock_corner_distance 5.0
 set signal_top_layer M7
 set supply_layers {M8 M9}
 set flush 0.1
+set spare_share_min 1.0
+set spare_share_max 2.0
+set spare_tile 10.0
+set spare_tile_cells 20
+set spare_reach 20.0
+set spare_density_ratio 2.0
 
 # SETTINGS
 lassign $target_core core_x0 core_y0 core_x1 core_y1
@@ -442,6 +448,126 @@ result [expr {[llength $plain] == 0}] \
 result [expr {[llength $floating] == 0}] \
   "[llength $floating] scan pins are open or off scan_en [lrange $floating 0 4]"
 puts "NOTE $asynchronous reset synchronizer flops stay outside scan"
+
+# SPARE CELLS
+# Spare groups must hold their whole mix with every input on the group's tie net and every output open, and they
+# must be spread with the logic: no tile of logic farther than the reach from a group, and no bin with many more
+# cells for each of its groups than the block has on average.
+set spare_groups [dict create]
+set spare_count 0
+set logic_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_([0-9]+)_(tie|[0-9]+)$} $name -> group member]} {
+    dict lappend spare_groups $group $inst
+    incr spare_count
+  } elseif {[[$inst getMaster] getType] eq "CORE"} {
+    lappend logic_cells [$inst getLocation]
+  }
+}
+set share [expr {100.0 * $spare_count / max(1, [llength $logic_cells])}]
+result [expr {$share >= $spare_share_min && $share <= $spare_share_max}] \
+  [format "%d spare cells in %d groups, %.2f%% of %d other cells, target %.1f to %.1f%%" $spare_count \
+    [dict size $spare_groups] $share [llength $logic_cells] $spare_share_min $spare_share_max]
+
+set mix [lsort $::env(SPARE_CELLS)]
+set faults {}
+set places {}
+dict for {group insts} $spare_groups {
+  set masters {}
+  set tie NULL
+  foreach inst $insts {
+    if {[string match *_tie [$inst getName]]} {
+      set tie $inst
+    } else {
+      lappend masters [[$inst getMaster] getName]
+    }
+  }
+  if {$tie eq "NULL" || [[$tie getMaster] getName] ne $::env(SPARE_TIE) || [lsort $masters] ne $mix} {
+    lappend faults "group $group has the wrong cells"
+    continue
+  }
+  set low [[$tie findITerm $::env(SPARE_TIE_PIN)] getNet]
+  if {$low eq "NULL"} {
+    lappend faults "group $group has no tie net"
+    continue
+  }
+  lappend places [$tie getLocation]
+  foreach inst $insts {
+    if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED}} {
+      lappend faults "[$inst getName] is not placed or not dont_touch"
+    }
+    if {$inst eq $tie} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on its tie net"
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is connected"
+      }
+    }
+  }
+  foreach iterm [$low getITerms] {
+    if {[[$iterm getInst] getName] ni [lmap inst $insts {$inst getName}]} {
+      lappend faults "tie net [$low getName] reaches [[$iterm getInst] getName]"
+    }
+  }
+}
+result [expr {[llength $faults] == 0}] "[llength $faults] faults in the spare groups [lrange $faults 0 4]"
+
+set core [$block getCoreArea]
+proc bin_of {location size} {
+  global core
+  return [list [expr {([lindex $location 0] - [$core xMin]) / $size}] [expr {([lindex $location 1] - [$core yMin]) / $size}]]
+}
+
+set tile [expr {round($spare_tile * $dbu)}]
+set tiles [dict create]
+foreach location $logic_cells {
+  dict lappend tiles [bin_of $location $tile] $location
+}
+set farthest 0.0
+set farthest_tile {}
+dict for {key cells} $tiles {
+  if {[llength $cells] < $spare_tile_cells} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 0}]] / double([llength $cells])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]] / double([llength $cells])}]
+  set nearest 1e12
+  foreach place $places {
+    set nearest [expr {min($nearest, hypot([lindex $place 0] - $x, [lindex $place 1] - $y))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_tile [format "%.1f %.1f" [um $x] [um $y]]
+  }
+}
+result [expr {[um $farthest] <= $spare_reach}] [format "every tile of logic has a spare group within %.1f um\
+  (farthest from the cells at %s), reach %.1f um" [um $farthest] $farthest_tile $spare_reach]
+
+set bin [expr {round($::env(SPARE_BIN) * $dbu)}]
+set bin_cells [dict create]
+set bin_groups [dict create]
+foreach location $logic_cells {
+  dict incr bin_cells [bin_of $location $bin]
+}
+foreach place $places {
+  dict incr bin_groups [bin_of $place $bin]
+}
+set average [expr {double([llength $logic_cells]) / max(1, [llength $places])}]
+set worst 0.0
+dict for {key count} $bin_cells {
+  set groups [expr {[dict exists $bin_groups $key] ? [dict get $bin_groups $key] : 0}]
+  set worst [expr {max($worst, double($count) / max(1, $groups))}]
+}
+result [expr {$worst <= $spare_density_ratio * $average}] [format "at most %.0f cells for each spare group in a\
+  bin, %.0f on average, limit %.1f times the average" $worst $average $spare_density_ratio]
 
 if {$failures} {
   puts "Floorplan check: $failures failures"
