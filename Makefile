@@ -36,7 +36,7 @@ OPENROAD = source $(OBJECTS)/vars.sh && \
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 
-.PHONY: synth floorplan pdn global_place place check_floorplan early flow_ci image clean_flow
+.PHONY: synth floorplan pdn global_place place check_floorplan check_floorplan_bad early flow_ci image clean_flow
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs or settings change, so a stage reruns on new
@@ -53,9 +53,9 @@ FORCE:
 $(OBJECTS)/vars.sh: flow/config.mk flow/settings.mk
 	$(ORFS) vars
 
-# The thread count changes no result, and RESULTS_V lists the netlists that the results folder holds at the time,
-# so both are left out of every copy.
-NEVER_STAMPED = THREADS=|NUM_CORES=|OPENROAD_ARGS=|RESULTS_V=
+# The thread count changes no result, RESULTS_V and its kin list what the results folder holds at the time, and
+# make's command line passes the sign-off settings through, so all of them are left out of every copy.
+NEVER_STAMPED = THREADS=|NUM_CORES=|OPENROAD_ARGS=|RESULTS_[A-Z]+=|SIGNOFF_
 LATER_THAN_early = |CTS_|HOLD_|ROUTE_|DRT_|ECO_
 LATER_THAN_cts = |ROUTE_|DRT_|ECO_
 LATER_THAN_route = |ECO_
@@ -99,7 +99,7 @@ global_place: $(RESULTS)/3_1_global_place.odb
 $(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.md5
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
-$(STAMPS)/place.md5: $(RESULTS)/3_1_global_place.odb flow/libraries.tcl flow/place.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
+$(STAMPS)/place.md5: $(RESULTS)/3_1_global_place.odb flow/libraries.tcl flow/place.tcl flow/spares.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
 
 place: $(RESULTS)/3_place.odb
 
@@ -112,6 +112,15 @@ CHECK_DB ?= $(RESULTS)/3_place.odb
 check_floorplan: $(CHECK_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && openroad -no_init -no_splash -exit -db $(CHECK_DB) scripts/check_floorplan.tcl
 
+# The check must fail on the spare groups, and only on them, once those of the west quarter are gone.
+check_floorplan_bad: $(CHECK_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && BAD_DB=$(OBJECTS)/spares_removed.odb \
+	  openroad -no_init -no_splash -exit -db $(CHECK_DB) tests/cases/spares_removed.tcl
+	source $(OBJECTS)/vars.sh && ! openroad -no_init -no_splash -exit -db $(OBJECTS)/spares_removed.odb \
+	  scripts/check_floorplan.tcl > $(OBJECTS)/spares_removed.log 2>&1
+	grep "^FAIL every tile of logic has a spare group" $(OBJECTS)/spares_removed.log
+	! grep "^FAIL" $(OBJECTS)/spares_removed.log | grep -v "spare group"
+
 EARLY_OUT ?= $(FLOW_DIR)/early
 
 early: $(RESULTS)/3_place.odb
@@ -121,6 +130,7 @@ early: $(RESULTS)/3_place.odb
 # floorplan check sees legal cells.
 flow_ci: $(RESULTS)/3_place.odb $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && openroad -no_init -no_splash -exit -db $< scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check_floorplan_bad
 	signoff run signoff/maracaibo_rc.toml --early $< --out $(EARLY_OUT)
 
 # LAYOUT PICTURE
@@ -188,17 +198,17 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5
 # ROUTING
 $(STAMPS)/grt.md5: $(RESULTS)/4_cts.odb flow/libraries.tcl flow/global_route.tcl constraints/func.sdc $(OBJECTS)/vars_route.sh
 $(STAMPS)/route.md5: $(RESULTS)/5_1_grt.odb flow/libraries.tcl flow/detail_route.tcl $(OBJECTS)/vars_route.sh
-$(STAMPS)/eco.md5: $(RESULTS)/5_2_route.odb flow/libraries.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
-$(STAMPS)/vt.md5: $(RESULTS)/5_3_eco.odb flow/libraries.tcl flow/extract.tcl flow/leakage_recovery.tcl constraints/func.sdc \
+$(STAMPS)/vt.md5: $(RESULTS)/5_2_route.odb flow/libraries.tcl flow/extract.tcl flow/leakage_recovery.tcl constraints/func.sdc \
   $(OBJECTS)/vars_final.sh
-$(STAMPS)/final.md5: $(RESULTS)/5_4_vt.odb flow/libraries.tcl flow/final.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
+$(STAMPS)/eco.md5: $(RESULTS)/5_3_vt.odb flow/libraries.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
+$(STAMPS)/final.md5: $(RESULTS)/5_4_eco.odb flow/libraries.tcl flow/final.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
 
-.PHONY: grt route eco vt final gds
+.PHONY: grt route vt eco final gds
 
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
-eco: $(RESULTS)/5_3_eco.odb
-vt: $(RESULTS)/5_4_vt.odb
+vt: $(RESULTS)/5_3_vt.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -208,18 +218,18 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.md5
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# The ECO repairs what extraction of the routed database shows, and reroutes only the nets that it touched.
-$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.md5
-	export EXTRACT_DB=$(RESULTS)/5_2_route.odb EXTRACT_SPEF=$(RESULTS)/5_3_eco_before.spef && \
-	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
-
 # Once timing is met, cells with slack to spare go from LVT to RVT to recover leakage. The swap keeps every
-# footprint and pin, so the routing stands.
-$(RESULTS)/5_4_vt.odb: $(STAMPS)/vt.md5
-	export EXTRACT_DB=$(RESULTS)/5_3_eco.odb EXTRACT_SPEF=$(RESULTS)/5_4_vt_before.spef && \
+# footprint and pin, so the routing stands, and the slower cells lift hold on many short paths before the ECO.
+$(RESULTS)/5_3_vt.odb: $(STAMPS)/vt.md5
+	export EXTRACT_DB=$(RESULTS)/5_2_route.odb EXTRACT_SPEF=$(RESULTS)/5_3_vt_before.spef && \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
+	$(OPENROAD) flow/leakage_recovery.tcl 2>&1 | tee $(LOGS)/5_3_vt.log
+
+# The ECO mends what extraction of the swapped database shows, and reroutes only the nets that it touched.
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.md5
+	export EXTRACT_DB=$(RESULTS)/5_3_vt.odb EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef && \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
-	$(OPENROAD) flow/leakage_recovery.tcl 2>&1 | tee $(LOGS)/5_4_vt.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.md5
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log

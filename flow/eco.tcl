@@ -1,13 +1,10 @@
-read_db $::env(RESULTS)/5_2_route.odb
+read_db $::env(RESULTS)/5_3_vt.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Scan flops may be sized up once the chains are stitched, because the worst paths start at SDFHx1 outputs.
-unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -16,171 +13,197 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # Extracted in the make rule's own session, which keeps the router's patches in this one. The kit has one set of
 # extraction rules, so both corners read the same parasitics.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS)/5_3_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS)/5_4_eco_before.spef
 }
 
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "ECO start: worst setup [format %.1f $setup_before] ps, worst hold [format %.1f $hold_before] ps"
-
-# HOLD BY VT SWAP
-# A hold miss of a few ps is mended by moving the LVT cells of its path, launch flop included, to their RVT twins.
-# This keeps placement and routing, since r11's buffer repair left an incremental route that would not close. Swaps
-# that take setup below its floor go back.
-proc worst_path_slack {delay} {
-  set path_end [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+proc worst_path_slack {delay args} {
+  set path_end [lindex [find_timing_paths -path_delay $delay {*}$args -sort_by_slack -group_path_count 1 \
+    -endpoint_path_count 1] 0]
   if {$path_end eq ""} {
     return 1e9
   }
   return [sta::time_sta_ui [$path_end slack]]
 }
 
-set hold_swaps {}
-if {$hold_before < 0 && $hold_before > -$::env(ECO_VT_HOLD_RANGE) && $setup_before > 0} {
-  set setup_floor [expr {min($setup_before, $::env(ECO_VT_SETUP_MARGIN))}]
-  for {set pass 1} {$pass <= 8 && [worst_path_slack min] < 0} {incr pass} {
-    set swaps {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-      foreach pin [[$path_end path] pins] {
-        if {[sta::sta_to_db_pin $pin] eq "NULL"} {
-          continue
-        }
-        set sta_inst [get_cells -of_objects $pin]
-        set inst [sta::sta_to_db_inst $sta_inst]
-        set master [[$inst getMaster] getName]
-        set twin [string range $master 0 end-1]R
-        if {![string match *_L $master] || [[ord::get_db] findMaster $twin] eq "NULL" ||
-            [dict exists $swaps [$inst getName]]} {
-          continue
-        }
-        set clocked 0
-        foreach output [get_pins -of_objects $sta_inst -filter "direction == output"] {
-          if {[llength [get_property $output clocks]] > 0} {
-            set clocked 1
-          }
-        }
-        if {!$clocked} {
-          dict set swaps [$inst getName] [list $sta_inst $master $twin]
-        }
-      }
-    }
-    if {[dict size $swaps] == 0} {
-      break
-    }
-    dict for {name swap} $swaps {
-      replace_cell [lindex $swap 0] [lindex $swap 2]
-    }
-    if {[worst_path_slack max] < $setup_floor} {
-      dict for {name swap} $swaps {
-        replace_cell [lindex $swap 0] [lindex $swap 1]
-      }
-      puts "ECO hold swap pass $pass: [dict size $swaps] cells would take setup below [format %.1f $setup_floor] ps, undone"
-      break
-    }
-    lappend hold_swaps {*}[dict keys $swaps]
-    puts "ECO hold swap pass $pass: [dict size $swaps] cells to RVT, worst hold [format %.1f [worst_path_slack min]] ps"
-  }
-  set hold_before [worst_path_slack min]
-  set setup_before [worst_path_slack max]
-  puts "ECO after hold swaps: worst setup [format %.1f $setup_before] ps, worst hold [format %.1f $hold_before] ps"
+# The crossings between clk and ring_clk have no common period, and every path search would say so.
+suppress_message STA 1010
+
+set setup_before [worst_path_slack max]
+set hold_before [worst_path_slack min]
+puts "ECO start: worst setup [format %.1f $setup_before] ps, worst hold [format %.1f $hold_before] ps"
+if {$setup_before < 0} {
+  utl::error FLW 402 "setup misses by [format %.1f [expr {-$setup_before}]] ps on the routed database, which the ECO does not mend"
 }
 
-# NET SIGNATURES
-# A net is rerouted when one of its pins has moved, changed master or joined or left it.
-proc net_signatures {} {
+# HOLD ENDPOINTS
+# Each endpoint under the margin on extracted parasitics gets delay buffers in front of its own pin, one a pass,
+# until it reaches the margin. The resizer's hold repair can't run on extracted parasitics, and on estimates it
+# buffers other endpoints than those that miss.
+proc hold_misses {margin} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    set pin [lindex [[$path_end path] pins] 0]
+    lappend misses [list $pin [sta::time_sta_ui [$path_end slack]]]
+  }
+  return $misses
+}
+
+set margin $::env(ECO_HOLD_MARGIN)
+set buffer_cell [lindex [get_lib_cells $::env(ECO_HOLD_BUFFER)] 0]
+set added {}
+set skipped {}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {} {
   global block
-  set signatures [dict create]
+  set nets [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+    if {[$net getSigType] ni {POWER GROUND}} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend pins [list PIN [$bterm getName]]
+      }
+      dict set nets [$net getName] [lsort $pins]
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
   }
-  return $signatures
+  return $nets
 }
+set start_nets [net_pins]
 
-# REPAIR
-if {$setup_before < 0 || $hold_before < 0} {
-  set before [net_signatures]
+set misses [hold_misses $margin]
+puts "ECO: [llength $misses] endpoints under the hold margin of $margin ps"
+
+if {[llength $misses] > 0} {
   remove_fillers
   global_route -start_incremental
+}
 
-  # The resizer can't mix extracted and incremental global-route parasitics (EST-0104), so the repair itself
-  # works on placement estimates, and the margin allows for the difference.
-  estimate_parasitics -placement
+for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES) && [llength $misses] > 0} {incr pass} {
+  set inserted 0
+  foreach miss $misses {
+    lassign $miss pin slack
+    set name [get_full_name $pin]
+    if {[dict exists $skipped $name]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      dict set skipped $name "an output port"
+      continue
+    }
+    if {[worst_path_slack max -to $pin] < $::env(ECO_HOLD_SETUP)} {
+      dict set skipped $name "setup slack under $::env(ECO_HOLD_SETUP) ps"
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set index [llength $added]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend added $index
+    incr inserted
+  }
+  set misses [hold_misses $margin]
+  puts "ECO hold pass $pass: $inserted buffers, [llength $misses] endpoints still under $margin ps,\
+    worst hold [format %.1f [worst_path_slack min]] ps, worst setup [format %.1f [worst_path_slack max]] ps"
+  if {$inserted == 0} {
+    break
+  }
+}
+dict for {name reason} $skipped {
+  puts "ECO: $name left under the margin, $reason"
+}
 
-  repair_timing -setup -setup_margin 0 -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
-    -verbose
-  detailed_placement
-
-  set after [net_signatures]
-  set touched 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
+# LEGALIZATION
+# Only the new buffers may move. Every other cell is locked, so the routing around it and its pin access stand.
+if {[llength $added] > 0} {
+  set locked {}
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  puts "ECO touched $touched nets"
+  set_placement_padding -instances [lmap name $new_cells {sta::find_instance $name}] -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
+  set moved 0
+  dict for {name start} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne [lindex $start 0]} {
+      incr moved
+    }
+  }
+
+  # REROUTE
+  set touched {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
+      lappend touched [$block findNet $name]
+    }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $added] buffers added, $moved start cells moved, [llength $touched] nets to reroute"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_4_eco_congestion.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
 
-  # An incremental route can stop on a pin whose neighbours moved (DRT-1231), since the router keeps the old access
-  # points of untouched cells. Rerouting only that pin's net left 77 shorts behind the aborted pass, so every signal
-  # wire is destroyed instead and the whole design is routed again from the guides.
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -droute_end_iter $::env(DRT_END_ITERATION) \
-      -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
-      -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {$failed} {
+  # An incremental route can stop on a pin without an access point (DRT-1231), on a net that was not touched. That
+  # net's wire is destroyed too and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -droute_end_iter $::env(DRT_END_ITERATION) \
+        -output_drc $::env(REPORTS)/5_4_eco_drc.rpt \
+        -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {[llength $pins] == 0} {
+    if {[llength $pins] == 0 || $attempt >= 3} {
       error $message
     }
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+    foreach {line pin} $pins {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
       }
     }
-    puts "ECO: [expr {[llength $pins] / 2}] pins without access, $destroyed wires destroyed, full detailed route"
-    detailed_route \
-      -droute_end_iter $::env(DRT_END_ITERATION) \
-      -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
-      -verbose 1
+    puts "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, routing again"
   }
   if {![design_is_routed]} {
     utl::error FLW 401 "the ECO left unrouted nets"
   }
 } else {
-  puts "ECO: no setup or hold miss, nothing to change"
+  puts "ECO: no endpoint under the hold margin, nothing to change"
 }
 
-write_db $::env(RESULTS)/5_3_eco.odb
+write_db $::env(RESULTS)/5_4_eco.odb

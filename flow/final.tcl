@@ -1,4 +1,4 @@
-read_db $::env(RESULTS)/5_4_vt.odb
+read_db $::env(RESULTS)/5_4_eco.odb
 source flow/libraries.tcl
 
 # FINAL DATABASE

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS)/5_3_eco.odb
+read_db $::env(RESULTS)/5_2_route.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -6,9 +6,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # PARASITICS
-# The swap changes no wire, so the extraction of the ECO's database stands for the whole stage.
+# The swap changes no wire, so the extraction of the routed database stands for the whole stage.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS)/5_4_vt_before.spef
+  read_spef -corner $corner $::env(RESULTS)/5_3_vt_before.spef
 }
 
 # STARTING POINT
@@ -263,4 +263,4 @@ puts [format "Vt swap: standard-cell leakage at SS %.4f -> %.4f mW (%.1f%% less)
   [expr {100.0 * (1.0 - $leakage_after / $leakage_before)}]]
 unsuppress_message STA 1010
 
-write_db $::env(RESULTS)/5_4_vt.odb
+write_db $::env(RESULTS)/5_3_vt.odb

@@ -13,6 +13,14 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
 export PLACE_REPAIR_ITERATIONS = 1000
 
+# Spare cells, in RVT for their leakage
+export SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+  OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_PIN = L
+export SPARE_GROUPS = 90
+export SPARE_BIN = 20
+
 # Lane stripes
 export LANE_UTILIZATION = 0.55
 export LANE_CHANNEL = 1.08
@@ -52,9 +60,13 @@ export ROUTE_ADJUSTMENT_M2 = 0.4
 export DRT_END_ITERATION = 64
 
 # ECO
-export ECO_HOLD_MARGIN = 10
-# Hold misses down to this depth are mended by Vt swap before any buffer is added.
-export ECO_VT_HOLD_RANGE = 10
+# Hold is judged on extracted parasitics here. The margin is the sign-off goal of 10 ps and 4 ps for what the flow
+# and sign-off read apart on port paths.
+export ECO_HOLD_MARGIN = 14
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_HOLD_PASSES = 6
+# An endpoint takes hold buffers only with this much setup slack, room for a few buffers at SS.
+export ECO_HOLD_SETUP = 80
 # The Vt swap leaves this much setup slack, because the port budgets follow the mean register clock arrival, which
 # moves a little when swapped flops load the tree differently.
 export ECO_VT_SETUP_MARGIN = 20

@@ -13,10 +13,11 @@ read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
 # NETLIST WALKS
-# repair_timing -hold names every buffer it adds hold<N>, under the hierarchy of the net it splits. Buffers and
-# inverters are looked through in both directions, so a link that the scan stage buffered still reads as one hop.
+# repair_timing -hold names every buffer it adds hold<N>, and the ECO eco_hold_<N>, under the hierarchy of the net
+# it splits. Buffers and inverters are looked through in both directions, so a link that the scan stage buffered
+# still reads as one hop.
 proc is_hold_buffer {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+  return [regexp {(^|/)(hold|eco_hold_)[0-9]+$} [$inst getName]]
 }
 
 proc is_scan_flop {inst} {
@@ -232,6 +233,11 @@ foreach class $classes {
 }
 lappend lines [format "%-34s %8d" "unclassified" [llength $unclassified]]
 lappend lines [format "%-34s %8d" "hold buffers" $buffers]
+set eco_buffers 0
+foreach inst [$block getInsts] {
+  incr eco_buffers [regexp {(^|/)eco_hold_[0-9]+$} [$inst getName]]
+}
+lappend lines [format "%-34s %8d" "of which added by the ECO" $eco_buffers]
 foreach entry [lrange $unclassified 0 19] {
   lappend lines "unclassified: $entry"
 }

@@ -61,3 +61,15 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the ring reset synchronizer"
+
+# GOALS
+# Hold inside a block read 4 to 6 ps worse in flat chip timing than alone, so the block keeps 10 ps at every corner
+# and mode for the chip's clock-pin slew and edge parasitics.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+# Setup keeps the same 10 ps, for the chip's clock-pin slew and for the hold buffers of a later metal ECO.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
