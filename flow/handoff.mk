@@ -10,9 +10,9 @@ HANDOFF_CORNER_ff = fast
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(HANDOFF_NAME), .gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 
-.PHONY: handoff handoff_check_ss handoff_check_ff handoff_check_lef pin_table
+.PHONY: handoff handoff_check_ss handoff_check_ff handoff_check_lef handoff_check_bad pin_table
 
-handoff: handoff_check_ss handoff_check_ff handoff_check_lef
+handoff: handoff_check_ss handoff_check_ff handoff_check_lef handoff_check_bad
 	@echo "Hand-off views in $(HANDOFF)"
 
 $(HANDOFF)/$(HANDOFF_NAME).gds: $(HANDOFF_FROM)/6_final.gds
@@ -65,6 +65,22 @@ handoff_check_lef: handoff_check_ss $(HANDOFF)/$(HANDOFF_NAME).lef flow/handoff_
 	export HANDOFF_LEF=$(HANDOFF)/$(HANDOFF_NAME).lef HANDOFF_PORTS=$(OBJECTS)/handoff_ports_ss.txt \
 	  HANDOFF_PINS=$(REPORTS)/handoff_lef_pins.txt && \
 	  $(OPENROAD) flow/handoff_check_lef.tcl 2>&1 | tee $(LOGS)/handoff_check_lef.log
+
+# BAD INPUT
+# The SS session is run again on a copy of the SPEF without one signal net, and passes only when the driver check
+# rejects that net. The copy stays in the build folder.
+HANDOFF_BAD = $(OBJECTS)/handoff_bad
+
+handoff_check_bad: $(HANDOFF_VIEWS) flow/handoff_check_timing.tcl scripts/spef_drop_net.tcl
+	@mkdir -p $(HANDOFF_BAD) $(LOGS)
+	tclsh scripts/spef_drop_net.tcl $(HANDOFF)/$(HANDOFF_NAME)_ss.spef $(HANDOFF_BAD)/dropped.spef > $(HANDOFF_BAD)/net.txt
+	export HANDOFF_CORNER=slow HANDOFF_LIBRARY=$(HANDOFF_NAME)_ss HANDOFF_LIBERTY=$(HANDOFF)/$(HANDOFF_NAME)_ss.lib \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(HANDOFF_NAME).v HANDOFF_SPEF=$(HANDOFF_BAD)/dropped.spef \
+	  HANDOFF_SDC=$(HANDOFF)/$(HANDOFF_NAME)_func.sdc && \
+	  if $(OPENROAD) flow/handoff_check_timing.tcl > $(LOGS)/handoff_check_bad.log 2>&1; then \
+	    echo "The hand-off check passed without parasitics on net $$(cat $(HANDOFF_BAD)/net.txt)"; exit 1; fi
+	grep -F "drives net $$(cat $(HANDOFF_BAD)/net.txt) with" $(LOGS)/handoff_check_bad.log
+	grep -F "1 driver without parasitics," $(LOGS)/handoff_check_bad.log
 
 # PIN TABLE
 # The pin table of the integration notes, printed from the final database.

@@ -112,7 +112,7 @@ KLayout and Python 3 with pytest.
 | `make signoff` | everything above from the committed files, then `signoff run signoff/maracaibo_rc.toml` with every check in both modes, then the project's own checks |
 | `make own_checks` | the own checks on the final database: scan shift, four-state reset, clock insertion, skew and slew, gated-flop and SLVT shares, and the power ratios |
 | `make hold_buffers` | the hold buffers of the final database by class |
-| `make handoff` | the integration views from the final database into `build/handoff` |
+| `make handoff` | the integration views from the final database into `build/handoff`, each loaded once, with the check of drivers without parasitics and its bad-input run |
 | `make check_floorplan`, `make early`, `make image` | floorplan rules, early sign-off and the layout picture |
 
 `build/` is a plain folder or a link to a cache folder; every result is rebuilt from the committed
@@ -132,6 +132,24 @@ The views for chip integration are not committed. `make signoff` followed by `ma
 rebuilds them into `build/handoff`: the GDS, an abstract LEF, Liberty models in `func` at SS and FF,
 the final netlist, SPEF for each corner and one SDC for each mode. Their use is described in
 `doc/integration.rst`.
+
+The SS and FF load checks also take every driver (cell output or input port) that the SPEF leaves
+without parasitics and fail unless it is a tie cell output or drives nothing (no net, or a net
+without loads). The set is computed in STA and must equal the list of
+`report_parasitic_annotation`, and a partially annotated driver fails unless it is a tie cell. On
+the r13 database 260 drivers have no parasitics at either corner, and every one is accepted:
+
+| class | cell | drivers |
+| --- | --- | --- |
+| tie cell output | `TIELOx1_ASAP7_75t_R` (19 in `u_broadcast`, 8 in `u_scan_reader`) | 27 |
+| net without loads | `INVx1_ASAP7_75t_R` (133 in `u_config_cdc`, 1 in `u_scan_reader`) | 134 |
+| net without loads | `fakeram_256x64` read data of the two history banks, 48 bits each | 96 |
+| net without loads | input port `s_coef_tuser[0]`, `[6]` and `[7]` | 3 |
+
+`make handoff_check_bad`, which `make handoff` runs as well, removes one signal net from the SS
+SPEF (the first net with a plain name, a driving cell other than a tie cell and at least one
+load, written by `scripts/spef_drop_net.tcl` into the build folder) and passes only when the check rejects that
+net's driver.
 
 ## Layout of the repository
 
