@@ -517,6 +517,12 @@ Clocks, resets and modes
 There are two modes, ``func`` and ``shift``. Scan shift runs at 100 MHz on both clocks. Setup
 uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
 
+The block is signed off with at least 10 ps of setup slack at SS and 10 ps of hold slack at every
+corner, in both modes. Hold inside an ASAP7 block has read 4 to 6 ps worse in flat chip timing
+than in the block alone, from the chip's clock-pin slew and the parasitics at the block's edge, so
+the 10 ps stays with the chip. The same margin on setup leaves room for the hold buffers of a later
+metal-only ECO.
+
 Resets
 ------
 
@@ -927,6 +933,54 @@ Pins
      - Scan
      - 9
      -
+
+Spare cells
+-----------
+
+A fix after the base layers are made must use cells that are already placed. Spare groups are
+therefore placed with the logic, each with eight gates and a tie cell, all RVT for low leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Likely use
+   * - ``INVx2``
+     - 2
+     - Polarity of a changed condition, or an inverter pair on a hold path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - A missed term in a condition of the controller or the ingest
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - A two-way select or an extra enable in front of a register
+   * - ``XOR2x1``
+     - 1
+     - A count or compare bit
+   * - ``BUFx4``
+     - 1
+     - A heavy or long net, or a hold delay
+   * - ``TIELOx1``
+     - 1
+     - Holds every input of the group low
+
+The likely changes in this design are conditions in the controller's and ingest's state, selects
+and enables in the lanes, and count fixes, with a timing repair after each. Flops and clock gates
+are left out. A spare flop with its clock tied is an unclocked register at sign-off, and one hung
+on the tree would need a clock net in every group (and a dont_touch flop stops the tree builder).
+A register change therefore needs a new base.
+
+After placement repair, the core is divided into 20 um bins, and each bin that holds logic gets
+groups in proportion to its share of the placed cells, at least one. A bin's groups sit at the
+medians of equal slices of its cells, so the dense lanes and controller get the most. With 90
+shares, and the sparse bins rounded up to one group, the block has 102 groups of nine cells,
+918 cells or about 1.7% of the others. Spares are dont_touch, so repair never sizes or removes
+them, and they are on no scan chain and no clock net. A spare inside a lane's stripe joins that
+lane. Our floorplan check requires that spares make up 1% to 2% of the other cells, that every
+group has its full mix with every input on its own tie cell and every output open, that every
+10 um tile with 20 cells or more has a group within 20 um, and that no bin has more than twice the
+block's average number of cells for each group.
 
 Clock tree
 ==========

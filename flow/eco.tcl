@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
 # PARASITICS
 # Extracted in the make rule's own session, which keeps the router's patches in this one. The kit has one set of
@@ -61,7 +62,8 @@ set added {}
 set skipped {}
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+  dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] \
+    [[$inst getMaster] getName] [$inst getOrient]]
 }
 proc net_pins {} {
   global block
@@ -85,8 +87,19 @@ set start_nets [net_pins]
 set misses [hold_misses $margin]
 puts "ECO: [llength $misses] endpoints under the hold margin of $margin ps"
 
+# The fillers are put back where they were, and new ones go only into the gaps around the new buffers. A fresh
+# fill would take the Vt of each filler's neighbours after the leakage swap, and every cell beside a changed filler
+# gets new pin access points, which the router then could not find for the wires already there (DRT-1231).
+set fillers {}
 if {[llength $misses] > 0} {
+  set placed [dict keys $start_cells]
   remove_fillers
+  foreach name $placed {
+    if {[$block findInst $name] eq "NULL"} {
+      lassign [dict get $start_cells $name] location status master orient
+      lappend fillers [list $name $master $location $orient]
+    }
+  }
   global_route -start_incremental
 }
 
@@ -169,7 +182,69 @@ if {[llength $added] > 0} {
   puts "ECO: [llength $added] buffers added, $moved start cells moved, [llength $touched] nets to reroute"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_4_eco_congestion.rpt
+
+  # FILL
+  # The gap that each new buffer landed in is filled afresh, and every other gap gets its old fillers back.
+  set zones {}
+  foreach name $new_cells {
+    set box [[$block findInst $name] getBBox]
+    set left [$core xMin]
+    set right [$core xMax]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other yMin] != [$box yMin] || $inst eq [$block findInst $name]} {
+        continue
+      }
+      if {[$other xMax] <= [$box xMin]} {
+        set left [expr {max($left, [$other xMax])}]
+      } elseif {[$other xMin] >= [$box xMax]} {
+        set right [expr {min($right, [$other xMin])}]
+      }
+    }
+    lappend zones [list $left [$box yMin] $right]
+  }
+  proc in_zone {x y} {
+    global zones
+    foreach zone $zones {
+      lassign $zone left row right
+      if {$y == $row && $x >= $left && $x < $right} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  set unfilled [dict create]
+  foreach inst [$block getInsts] {
+    dict set unfilled [$inst getName] 1
+  }
   filler_placement $::env(FILL_CELLS)
+  set refilled 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $unfilled [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      if {![in_zone $x $y]} {
+        odb::dbInst_destroy $inst
+      } else {
+        $inst rename eco_fill_$refilled
+        incr refilled
+      }
+    }
+  }
+  set restored 0
+  foreach filler $fillers {
+    lassign $filler name master_name location orient
+    lassign $location x y
+    if {[in_zone $x $y]} {
+      continue
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  puts "ECO: $restored of [llength $fillers] fillers put back, $refilled new ones in [llength $zones] gaps"
   global_connect
   check_placement -verbose
 
