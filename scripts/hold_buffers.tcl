@@ -125,11 +125,12 @@ proc clock_leaf {inst} {
 # CLASSES
 # A buffer whose only sink is one flop's SI pin is on a shift hop, and it is split by whether both flops sit on one
 # leaf. Hops to or from a scan port form their own class. A buffer whose sinks hold no SI pin, no clock pin and no
-# scan output is functional, and one that feeds an SI pin and data pins from the same flop is shared. Everything
-# else is left unclassified and fails the check.
-set classes {within between port shared functional}
+# scan output carries data, from an input port or from a register, and one that feeds an SI pin and data pins from
+# the same flop is shared. Everything else is left unclassified and fails the check.
+set classes {within between port shared input functional}
 foreach class $classes {
   set counts($class) 0
+  set eco_counts($class) 0
 }
 set unclassified {}
 set buffers 0
@@ -139,6 +140,7 @@ foreach inst [$block getInsts] {
   }
   incr buffers
   set name [$inst getName]
+  set counted [array get counts]
   if {![pass_through $inst]} {
     lappend unclassified "$name ([[$inst getMaster] getName]) is not a single-input cell"
     continue
@@ -181,8 +183,17 @@ foreach inst [$block getInsts] {
     lappend unclassified "$name drives [join [lsort -unique $kinds] {, }] sinks ([llength $sinks])"
   } elseif {[llength [lsearch -all -glob [lmap sink $sinks {lindex $sink 1}] scan_out*]] > 0} {
     lappend unclassified "$name drives a scan output among [llength $sinks] sinks"
+  } elseif {$source_kind eq "port"} {
+    incr counts(input)
   } else {
     incr counts(functional)
+  }
+  if {[regexp {(^|/)eco_hold_[0-9]+$} $name]} {
+    foreach class $classes {
+      if {$counts($class) != [dict get $counted $class]} {
+        incr eco_counts($class)
+      }
+    }
   }
 }
 
@@ -224,12 +235,13 @@ foreach bterm [$block getBTerms] {
 set lines {}
 lappend lines "Database: $::env(HOLD_DB)"
 lappend lines ""
-lappend lines [format "%-34s %8s %8s" class buffers hops]
+lappend lines [format "%-34s %8s %8s %8s" class buffers ECO hops]
 set titles {within "shift hop within one leaf" between "shift hop between leaves" port "shift hop at a scan port"
-  shared "shift hop shared with data" functional functional}
+  shared "shift hop shared with data" input "data from an input port" functional "data between registers"}
 foreach class $classes {
   set hop_count [expr {[info exists hops($class)] ? $hops($class) : ""}]
-  lappend lines [format "%-34s %8d %8s" [dict get $titles $class] $counts($class) $hop_count]
+  lappend lines [format "%-34s %8d %8d %8s" [dict get $titles $class] $counts($class) $eco_counts($class) \
+    $hop_count]
 }
 lappend lines [format "%-34s %8d" "unclassified" [llength $unclassified]]
 lappend lines [format "%-34s %8d" "hold buffers" $buffers]
