@@ -39,6 +39,8 @@ JOBS = [
     ("control_ratio", "history.sby", "trace_masked", "held_ratio_stuck0", "counterexample"),
     ("frame_qp", "frame_qp.sby", "proof", None, "proof"),
     ("frame_qp_control", "frame_qp.sby", "control", None, "counterexample"),
+    ("controller_order_bounded", "controller_order.sby", "bounded", None, "bounded"),
+    ("controller_order_control", "controller_order.sby", "control", None, "counterexample"),
 ]
 
 # WIRING
@@ -89,8 +91,11 @@ def run_sby(job, sby_file, task, mutant, work, timeout):
     proof = re.search(r"summary: (successful proof by k-induction\.)", text)
     failed = re.search(r"Assert failed in \S+ (\S+)", text)
     unreached = re.search(r"Unreached cover statement at \S+ (\S+)", text)
+    bounded = re.search(r"No output asserted in (\d+) frames", text)
     if status == "PASS" and proof:
         return "proof", proof.group(1), log
+    if status == "PASS" and bounded:
+        return "bounded", f"no counterexample in {bounded.group(1)} cycles", log
     if status == "PASS" and not unreached and "Reached cover statement" in text:
         return "covered", "every cover statement reached", log
     if status == "FAIL" and failed and list(folder.glob("engine_*/trace*.vcd")):

@@ -59,8 +59,13 @@ cells only.
   on both, since it checks each gate's open cycles against the bench; `signoff`'s mutant run does
   not include it.
 - The control mutant at `rc_history.v` line 83 (survivor 105) is proven equivalent only under the
-  controller's write order, which is assumed, not proven (`make formal`, job `m105_if_ordered`,
-  with a counterexample without the assumption). It stays listed.
+  controller's write order, which is assumed, not proven (`make formal`, job `m105_if_ordered`, with
+  a counterexample without the assumption). The controller keeps that order for 50 cycles from reset
+  in a bounded check with the frame command unit, the divider and the control region gate (job
+  `controller_order_bounded`). The check fails as it should when a frame may start before the
+  previous frame's last decision (job `controller_order_control`). It covers cycles outside reset
+  only. Its induction, with the invariants in `formal/controller_order.sv`, did not finish within 10
+  minutes on Z3, so the order is not proven and the mutant stays listed.
 - The control mutant at `rc_history.v` line 37 (survivor 91) is proven equivalent at the block's
   outputs, and the lane mutant at `rc_lane.v` line 26 (survivor 4) is proven unable to act once
   the frame command unit has seen a reset edge (`make formal`). `signoff` still counts both as
