@@ -997,9 +997,13 @@ are cloned by bisection of their flops until the slowest flop sees at most 70 ps
 with estimated wires, and are placed beside their flops. Clock
 buffers and ICGs may be SLVT to shorten the insertion delay.
 
-The farthest flops are in the controller near the east edge, about 145 um east and up to 110 um
-south of the root buffer. Every path to a stage-gated flop now passes two ICGs. The budget at SS
-is as follows.
+The latest sinks are lane flops at the far end of the lanes region and the read registers of
+buffer B, at about 327 ps each. Every path to a stage-gated flop passes two ICGs, and the tree
+balances the branch and the three regions by their mean arrivals, so the regions that are early on
+the mean get delay buffers behind their region gate. The lanes region gets two of them even though
+its farthest flops are the block's latest, because most of its flops sit close to its head. The
+budget is therefore set for the path to the latest sink, with late arrivals at SS (5% OCV
+included), from the region-gate tree of r14.
 
 .. list-table::
    :header-rows: 1
@@ -1009,40 +1013,35 @@ is as follows.
      - Basis
      - ps
    * - Pin to root buffer
-     - About 25 um on M5 and the root BUFx12, in buffer A's channel
+     - About 25 um on M5 and the root BUFx24, in buffer A's channel (41 in r14)
      - 45
    * - Trunk
-     - Root to a region gate, three BUFx12 stages
-     - 85
+     - Root to a region gate, one BUFx8 stage (46)
+     - 48
    * - Region gate
-     - ICG driving its region's subtree, about 40 ps at SS
-     - 40
+     - ICGx4 driving the head of its region's tree (31)
+     - 32
    * - Region subtree
-     - Region gate to the farthest stage gate, two buffer stages
-     - 40
+     - Up to two balancing buffers, then three buffer levels and the wire to a stage gate (156 on
+       the latest lane flop, 45 of it balancing)
+     - 160
    * - Stage gate
-     - 40 flops and their wire, about 30 fF. ICGx4 at SS takes 37 ps at 11.5 fF and 81 ps at
-       46 fF
-     - 70
+     - ICG with up to 32 flops, about 17 fF, on the latest sink (50)
+     - 55
    * - Leaf
-     - ICG output to the flop clock pins
-     - 25
-   * - OCV
-     - 5% of the 305 ps above
-     - 15
-   * - Reserve
-     -
-     - 30
+     - ICG output to the flop clock pins (3 on the latest sink, up to 9 elsewhere)
+     - 10
    * - Total
      - The specification's insertion limit
      - 350
 
-Root to the farthest stage gate, region gate included, keeps the first pass's 165 ps
-(85 + 40 + 40). Run B of the first pass measured 212.5 ps for that segment against 165 ps,
-because gates split for slew added loads to their leaf buffers, so the trunk must be brought
-back to its budget with the region gates in it. The SRAM gates and the ungated flops have no
-region gate in their path. The tree stage balances the branch and the three region subtrees by
-buffers after the head of each early subtree, until their mean arrivals are within 5 ps.
+The first plan gave root to the farthest stage gate 165 ps (trunk 85, region gate 40, region
+subtree 40) and kept 45 ps of OCV and reserve apart. The built tree spends 232 ps there, because
+the regions are balanced by delay and the lanes region is three buffer levels deep, and the
+segments above take OCV in their late figures. Stage gates with more load reach 69 ps at SS (buffer
+B's read gate with 32 flops), but only on branches whose trunk is shorter by as much, so no sink
+takes both. The total of 327 ps leaves 23 ps below the limit. The SRAM gates and the ungated flops
+have no region gate in their path.
 
 Skew must stay within 80 ps at every flop and SRAM clock pin, the enable flops included. The ICG
 load bound matters most here, since an ICG at 11.5 fF and one at 46 fF differ by 45 ps before any

@@ -51,7 +51,6 @@ foreach place $places {
   [$tie findITerm $::env(SPARE_TIE_PIN)] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
   set offset 0
   foreach name $spare_masters {
     set master [[ord::get_db] findMaster $name]
@@ -63,12 +62,22 @@ foreach place $places {
     }
     $inst setLocation [expr {$x + $offset * [$master getWidth]}] $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
     incr offset
   }
-  $tie_net setDoNotTouch 1
   incr group
 }
+
+# A dont_touch cell takes no new connection, so the supply pins are joined first.
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 puts "Spare cells: $group groups of [llength $spare_masters] cells and a tie cell, [expr {$group * ([llength $spare_masters] + 1)}]\
   cells beside $logic_cells placed cells, in [dict size $bins] bins of $::env(SPARE_BIN) um"

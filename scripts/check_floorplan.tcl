@@ -497,11 +497,11 @@ dict for {group insts} $spare_groups {
     if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED}} {
       lappend faults "[$inst getName] is not placed or not dont_touch"
     }
-    if {$inst eq $tie} {
-      continue
-    }
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+      if {[$iterm getSigType] ne "SIGNAL" || $inst eq $tie} {
         continue
       }
       if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
