@@ -289,6 +289,16 @@ hold_buffers: $(HOLD_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(REPORTS)/hold_buffers.rpt \
 	  openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
 
+# Hold at FF endpoint by endpoint on any stage's database, to compare stages with scripts/hold_compare.py.
+HOLD_PARASITICS ?= $(RESULTS)/6_final.spef
+HOLD_ENDPOINTS ?= $(REPORTS)/hold_endpoints.txt
+
+.PHONY: hold_endpoints
+
+hold_endpoints: $(HOLD_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && HOLD_DB=$(HOLD_DB) HOLD_PARASITICS=$(HOLD_PARASITICS) \
+	  HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/hold_endpoints.tcl
+
 .PHONY: power_ratio
 
 POWER_NETLIST ?= $(RESULTS)/6_final.v
