@@ -498,6 +498,38 @@ must keep the following apart between them.
   only with chains of the same clock. Chains 0 to 2 shift on ``clk`` and chain 3 on ``ring_clk``,
   so chain 3 of either instance must never be joined to a ``clk`` chain.
 
+Spare cells and metal-only ECOs
+===============================
+
+The base layers carry 102 spare groups, 918 cells in all, for fixes that change only metal and
+vias. Each group has two ``INVx2``, one each of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+``XOR2x1`` and ``BUFx4``, and a ``TIELOx1`` that holds all of the group's inputs low. All are RVT.
+Their outputs are open, they are on no scan chain and no clock net, and they are dont_touch in
+the database. The cells are named ``spare_<group>_<index>``, the tie cell
+``spare_<group>_tie`` and its net ``spare_<group>_low``, so the DEF and the netlist list them.
+
+The groups follow the logic. Every 20 um bin of the core that holds cells has at least one group,
+and the rest go by each bin's share of the cells, so the lane stripes and the controller hold the
+most. Every 10 um tile with 20 cells or more has a group within 20 um (our floorplan check, which
+measured 10.9 um at most in r15). Flops and clock gates are not among the spares, so a change
+that needs a new register needs a new base.
+
+A metal-only fix on the final database takes these steps:
+
+1. Read ``6_final.odb`` and the final SPEF for each corner.
+2. Run ``global_route -start_incremental``. The fillers stay, because no cell is added or moved.
+3. Clear dont_touch on the chosen spares and their tie net, disconnect their inputs from the tie
+   net, and connect them to the nets of the fix.
+4. Destroy the wire of every net whose pins changed (``odb::dbWire_destroy``), then run
+   ``global_route -end_incremental`` and ``detailed_route``.
+5. Sign off with a configuration that includes the block's and adds a ``[frozen]`` table with
+   ``keep = ["base_layers", "pins", "outline"]`` and the start database, as
+   ``signoff/maracaibo_rc_eco.toml`` does for the hold ECO.
+
+The block's own hold ECO (``flow/eco.tcl``) routes in the same way after it adds buffers, and in
+r15 it added 35 cells, moved none, rerouted 88 nets and left a clean route. No fix with spare cells
+has been made, so that path itself has not been tried.
+
 Hand-off views
 ==============
 
@@ -548,8 +580,8 @@ Notes on the views:
   OpenSTA passes no clock edge through a clock gate whose test enable is held high.
 * The SRAM has only a typical view. No port arc passes through an SRAM, because every port is
   registered beside its pin.
-* The worst hold slack inside the block is +4.5 ps at FF (sign-off, r12), with the clock pin
-  driven by a ``BUFx4_ASAP7_75t_R``. The block has not been timed flat inside a chip. There the
-  slew at the clock pin and the parasitics at the edge come from the chip, and a few ps of this
-  margin could be lost, so the top should time the block flat at FF (netlist and SPEF) as well as
-  with the model.
+* The worst hold slack inside the block is +14.0 ps at FF (sign-off, r15), with the clock pin
+  driven by a ``BUFx4_ASAP7_75t_R``. The block is signed off with at least 10 ps of hold slack,
+  because hold inside an ASAP7 block has read 4 to 6 ps worse in flat chip timing, from the chip's
+  clock-pin slew and edge parasitics. The block has not been timed flat inside a chip, so the top
+  should still time it flat at FF (netlist and SPEF) as well as with the model.

@@ -18,38 +18,45 @@ review table is `doc/design_review.rst` and the notes for chip integration are
 ## Targets and results
 
 The layout reaches GDS, `signoff run` gives **SIGNOFF PASS** in both modes, and every own check
-passes (r12, and again in r13, the clean run of release 1.0). Every target of the specification
-is met. Release 1.0 is signed off (see Release).
+passes (r15, the clean run of release 1.1). Every target of the specification is met, with the
+hold and setup goals of 10 ps. Release 1.1 is signed off (see Release).
 
 | target (the specification's) | measured | run |
 | --- | --- | --- |
-| clock 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +20.1 ps at SS, TNS 0, both modes (sign-off, extracted) | r12, r13 |
-| hold at FF, 8 ps uncertainty | +4.5 ps (sign-off) | r12, r13 |
-| about 50,000 placed cells | 54,468 placed cells (54,242 synthesized), four lanes | r12, r13 |
-| 3:2 die, 54% starting utilization, die area at most 22,460 um2 | die 182.412 x 123.12 um (22,459 um2), core 178.1 x 118.8 um, 57.7% at sign-off | r12, r13 |
-| decision at most 170 cycles after a row's last coefficient | 155 cycles (bench, every run, also on both netlists) | r12, r13 |
-| two coefficients a cycle (at least 1.9 reported at 16 CTUs wide) | 1.934 | r12, r13 |
+| clock 941 ps at SS, 5% OCV, 28 ps setup uncertainty, 10 ps setup goal | setup +20.3 ps at SS, TNS 0, both modes (sign-off, extracted) | r15 |
+| hold at FF, 8 ps uncertainty, 10 ps hold goal | +14.0 ps (sign-off) | r15 |
+| about 50,000 placed cells | 55,434 placed cells: 54,516 for the function (54,242 synthesized) and 918 spares, four lanes | r15 |
+| spare cells, about 1 to 2% of the cells, spread with the logic | 102 groups, 918 cells (1.7% of the others), every tile of logic within 10.9 um of a group (floorplan check) | r15 |
+| 3:2 die, 54% starting utilization, die area at most 22,460 um2 | die 182.412 x 123.12 um (22,459 um2), core 178.1 x 118.8 um, 58.1% at sign-off | r15 |
+| decision at most 170 cycles after a row's last coefficient | 155 cycles (bench, every run, also on both netlists) | r15 |
+| two coefficients a cycle (at least 1.9 reported at 16 CTUs wide) | 1.934 | r15 |
 | row-end drain at most 384 stall cycles a row | 384 | r03 |
-| clock insertion at most 350 ps at SS | 329.2 ps (routed, own check) | r12, r13 |
-| clock skew at most 80 ps at SS and FF | 58.6 ps at SS, 43.4 ps at FF (own check, latest minus earliest sink) | r12, r13 |
-| clock-pin slew at typical at most 60 ps (sign-off) | 47.8 ps | r12, r13 |
-| at least 92% of flops behind clock gates | 99.44% | r12, r13 |
-| SLVT at most 32% of cells | 0% (16,238 cells moved from LVT to RVT: 2 for hold in the ECO, 16,236 for leakage) | r12, r13 |
-| idle power at most 15%, 4K30 at most 35% of full load | idle 8.0%, 4K30 25.4% of 5.596 mW (standard cells, SS, 100 C, own check) | r12, r13 |
-| static IR drop at most 3% per rail | 2.03% on VDD, 1.71% on VSS (sign-off) | r12, r13 |
-| signals on M1 to M7, power on M8 and M9 | held (sign-off routing) | r12, r13 |
-| scan shift through every chain, no unknown control output after reset | pass (own checks on the final netlist) | r12, r13 |
-| bench, coverage and mutants | every run passes on RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30 in the draw, control mutants 18 of 20 | r12, r13, `make ci` |
+| clock insertion at most 350 ps at SS, segment budget 45/48/32/160/55/10 ps | 326.8 ps, every segment of the latest sink within its budget (routed, own check) | r15 |
+| clock skew at most 80 ps at SS and FF | 55.2 ps at SS, 40.1 ps at FF (own check, latest minus earliest sink) | r15 |
+| clock-pin slew at typical at most 60 ps (sign-off) | 47.2 ps | r15 |
+| at least 92% of flops behind clock gates | 99.44% | r15 |
+| SLVT at most 32% of cells | 0% (16,297 cells moved from LVT to RVT for leakage) | r15 |
+| idle power at most 15%, 4K30 at most 35% of full load | idle 8.0%, 4K30 25.4% of 5.597 mW (standard cells, SS, 100 C, own check) | r15 |
+| static IR drop at most 3% per rail | IR_FIGURES (sign-off) | r15 |
+| signals on M1 to M7, power on M8 and M9 | held (sign-off routing) | r15 |
+| scan shift through every chain, no unknown control output after reset | pass (own checks on the final netlist) | r15 |
+| bench, coverage and mutants | every run passes on RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30 in the draw, control mutants 18 of 20 | r15, `make ci` |
 
-Figures come from `make signoff` in a fresh clone (r12, at commit `8177d52`; see its run record):
+Figures come from `make signoff` in a fresh clone (r15, at commit `6ff5477`; see its run record):
 `build/signoff/maracaibo_rc/report.json` for the sign-off and `build/flow/reports/` for the own
-checks. `runs/signoff.csv` holds the figures that this run recorded. r13, the uninterrupted clean
-run at commit `2078a80`, gave every figure again: its netlists and DEF equal r12's byte for byte,
-and its sign-off matched the recorded figures. The DRC deck ran on 50 of
+checks. `runs/signoff.csv` holds the figures that this run recorded. The DRC deck ran on 50 of
 the die's 247 windows, as `signoff` samples them, and no LVS deck exists for ASAP7 (`signoff`
 traces the GDS's metal to the cells' pins instead). SRAM power comes from the fakeram's typical
 view only, so every figure that includes it is an estimate, and the power ratios count standard
 cells only.
+
+Hold is set in three places. The tree and global route repair hold to 10 ps on their estimates.
+The leakage Vt swap on the routed database then slows most short paths. The ECO last takes every
+endpoint under 14 ps on extracted parasitics and puts buffers in front of its pin, with every
+placed cell locked and the fillers of the routed database kept, and reroutes only the nets that
+changed. In r15 it added 35 buffers, moved no cell and rerouted 88 nets with a clean route
+(`signoff run signoff/maracaibo_rc_eco.toml --only frozen`). `make hold_buffers` gives the hold
+buffers by class: 1,164 in r15 against 1,116 in r13, 35 of them from the ECO.
 
 ## Open items and known weaknesses
 
@@ -72,14 +79,17 @@ cells only.
   survivors.
 - Four compare points of the RTL-to-netlist check (`u_config_cdc` status holding bits) rest on
   20,000 random cycles rather than a proof.
-- The trunk segment of the clock tree (root buffer to stage gate, region gate included) is over
-  the specification's 165 ps segment budget, while the total insertion is within 350 ps.
-- The ECO's buffer repair is not safe to route. In r11 and r12 its incremental detailed route
-  stopped on a pin without access (DRT-1231), and a full reroute from the guides still left 77
-  violations. The ECO now mends hold misses of up to 10 ps by Vt swap, with no change of
-  placement or routing, and a deeper miss would still go to buffer repair.
-- Hold inside the block has +4.5 ps at FF. The block has not been timed flat inside a chip,
-  where the chip's clock-pin slew and edge parasitics could take a few ps of it.
+- The ECO's route stopped on a pin without access (DRT-1231) in r11 and on r13's database while
+  the ECO filled the whole die afresh. Keeping the old fillers cured it in r14 and r15. Why a
+  changed filler beside `u_ring_node/weight0[10]` took that pin's access was not looked into, so a
+  fix that changes the neighbours of other cells may meet it again.
+- The hold margin of 14 ps in the ECO is 4 ps above the goal, from the gap between the flow and
+  sign-off on one port path in r13. The block has not been timed flat inside a chip.
+- No fix with spare cells has been made. The spares hold no flop or clock gate, so a change that
+  needs a register needs a new base.
+- 133 `INVx1_ASAP7_75t_R` cells in `u_config_cdc` drive `config_received` bits that nothing
+  reads (seen by the hand-off check of drivers without parasitics). Why synthesis keeps them was
+  not looked into.
 - Not covered by `signoff` here: the DRC deck ran on 50 of 247 windows, and 18 rules that stock
   blocks also break are not judged; ASAP7 has no LVS deck; SRAM timing and power come from
   typical-only views; power activity has no glitches; shift mode was not searched for crossings.
@@ -107,31 +117,38 @@ KLayout and Python 3 with pytest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (about 15 minutes on 15 cores): the model's tests, the gate probe, the mutant proofs, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its constraint, macro and supply checks, the floorplan and scan-readiness check, and `signoff run --early` on the placed database |
+| `make ci` | the test command that CI runs (about 15 minutes on 15 cores): the model's tests, the gate probe, the mutant proofs, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its constraint, macro and supply checks, the floorplan, spare-cell and scan-readiness check with its bad-input run, and `signoff run --early` on the placed database |
 | `make bench` | the top-level bench through `signoff` |
 | `make gate_probe` | the region-gate probe: a bench top that aims a transfer at each gate's closing edge |
 | `make formal` | the equivalence proofs of the surviving mutants, each with a control that must fail |
 | `make cases` | regenerates the bench cases in `tests/cases/` from their `scenario.json` with the reference model |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement in `build/flow` |
-| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make final`, `make gds` | scan stitching, clock tree with timing repair, global route with repair and fill, detailed route, the ECO on the routed and extracted database, the Vt swap for leakage, the final database with its DEF, netlist and SPEF, and the GDS |
+| `make scan`, `make cts`, `make grt`, `make route`, `make vt`, `make eco`, `make final`, `make gds` | scan stitching, clock tree with timing repair, global route with repair and fill, detailed route, the Vt swap for leakage, the hold ECO on the extracted database, the final database with its DEF, netlist and SPEF, and the GDS |
 | `make signoff` | everything above from the committed files, then `signoff run signoff/maracaibo_rc.toml` with every check in both modes, then the project's own checks |
 | `make own_checks` | the own checks on the final database: scan shift, four-state reset, clock insertion, skew and slew, gated-flop and SLVT shares, and the power ratios |
-| `make hold_buffers` | the hold buffers of the final database by class |
+| `make hold_buffers` | the hold buffers of the final database by class, and those of the ECO |
+| `make hold_endpoints` | hold at FF endpoint by endpoint on any stage's database (`HOLD_DB`, `HOLD_PARASITICS`), for `scripts/hold_compare.py` |
 | `make handoff` | the integration views from the final database into `build/handoff`, each loaded once, with the check of drivers without parasitics and its bad-input run |
-| `make check_floorplan`, `make early`, `make image` | floorplan rules, early sign-off and the layout picture |
+| `make check_floorplan`, `make check_floorplan_bad`, `make early`, `make image` | floorplan rules with the spare cells, the same check on a database without the west quarter's spares (must fail), early sign-off and the layout picture |
 
 `build/` is a plain folder or a link to a cache folder; every result is rebuilt from the committed
 files, and a stage is redone when the content of its inputs changes.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Its run is r13 (see its run record): in a fresh clone at
-commit `2078a80` with an empty build folder, `make signoff THREADS=8` went from synthesis to GDS,
-gave SIGNOFF PASS with 29 checks, the record check against `runs/signoff.csv` included, and
-passed every own check, in 77 minutes. `signoff run signoff/maracaibo_rc.toml --release` then gave
-SIGNOFF PASS with 29 checks and an empty pending list in 13 minutes, and `make handoff` built and
-loaded every view. The commits between `2078a80` and the tag change only `runs/`, this README
-and `doc/integration.rst`.
+Each release is named by its commit on main.
+
+| release | commit | run | what changed |
+| --- | --- | --- | --- |
+| 1.0 | `84b30a0` | r13, in a fresh clone at `2078a80` | first sign-off at every target |
+| 1.1 | RELEASE_COMMIT | r15, in a fresh clone at `6ff5477` | hold and setup of 10 ps or more, an ECO that adds buffers and routes clean, 102 spare cell groups, the clock budget derived again |
+
+In r15, in a fresh clone at `6ff5477` with an empty build folder, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` went from synthesis to GDS without a stop, gave SIGNOFF PASS and passed
+every own check. `signoff run signoff/maracaibo_rc.toml --release` then gave SIGNOFF PASS with an
+empty pending list, and `make handoff` built and loaded every view (see the run record). The
+commits between `6ff5477` and 1.1 change no stage of the flow. 1.0 stays buildable from its
+commit.
 
 The views for chip integration are not committed. `make signoff` followed by `make handoff`
 rebuilds them into `build/handoff`: the GDS, an abstract LEF, Liberty models in `func` at SS and FF,
