@@ -36,6 +36,8 @@ for instance in top.each_inst():
     name = instance.property("name") or ""
     if instance.cell.name.startswith("fakeram"):
         unit = "sram"
+    elif name.startswith("spare_"):
+        unit = "spare"
     else:
         match = re.match(r"(g_lane\\?\[\d+\\?\]|u_[a-z_]+?)(\\?\[|/|\.|$)", name)
         unit = match.group(1).replace("\\", "") if match else "top"
@@ -46,7 +48,7 @@ for instance in top.each_inst():
         units[unit] = layout.layer(1000 + len(units), 0)
     top.shapes(units[unit]).insert(instance.bbox_per_layer(outline))
 
-colors = {"sram": "#202020", "top": "#d0d0d0"}
+colors = {"sram": "#202020", "top": "#d0d0d0", "spare": "#ff0000"}
 for index, unit in enumerate(sorted(name for name in units if name not in colors)):
     colors[unit] = palette[index % len(palette)]
 shown = {layout.get_info(layer).layer: colors[unit] for unit, layer in units.items()}
@@ -54,7 +56,7 @@ shown[28] = "#e0b040"
 
 # LEGEND
 # One swatch and name for each unit, east of the die, so that the picture explains itself.
-names = {"sram": "SRAM", "top": "top level, taps and fill"}
+names = {"sram": "SRAM", "top": "top level, taps and fill", "spare": "spare cells"}
 label_layer = layout.layer(236, 0)
 die = top.bbox()
 step = die.height() // 16
