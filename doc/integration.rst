@@ -9,9 +9,10 @@ clocks, resets and register ring are on the north edge, and the scan ports are o
 Port fields and cycle timing are given in the maracaibo-rc interface document, and reset and
 clock behaviour in the maracaibo-rc specification.
 
-The figures in these notes come from r12, the run that signed the block off, and each is marked
-with its run. r13, the clean run of release 1.0, built the same netlist and layout byte for byte
-and gave the same figures and the same views.
+The figures in these notes are marked with their run. Those of r15 come from the clean run of
+release 1.1. Those of r12 come from release 1.0 and were not measured again, because release 1.1
+kept the pins, the floorplan and the grid (r13 built the same netlist and layout as r12, byte for
+byte).
 
 Pins
 ====
@@ -206,40 +207,41 @@ from our own clock check (late arrivals with the 5% derate), and the mean comes 
      - Run
    * - ``clk``
      - SS
-     - 329.2
-     - 270.6
-     - 58.6
-     - 275.1
-     - r12
+     - 326.8
+     - 271.6
+     - 55.2
+     - 275.4
+     - r15
    * - ``clk``
      - FF
-     - 209.5
-     - 166.0
-     - 43.4
-     - 171.4
-     - r12
+     - 207.4
+     - 167.3
+     - 40.1
+     - 171.6
+     - r15
    * - ``ring_clk``
      - SS
-     - 137.7
-     - 111.0
-     - 26.7
-     - 117.0
-     - r12
+     - 138.0
+     - 110.3
+     - 27.7
+     - 116.9
+     - r15
    * - ``ring_clk``
      - FF
-     - 87.3
+     - 87.4
      - 69.6
      - 17.8
-     - 73.3
-     - r12
+     - 73.2
+     - r15
 
 Insertion delay and skew are within the specification's 350 ps and 80 ps at both corners. The
-slowest sinks are the read-data registers of CTU buffer B, behind its read gate in the channel
-between the buffer's SRAMs at the southwest, the far end of the tree from the clock pin.
+slowest sinks are lane flops at the far end of the lanes region and the read-data registers of
+CTU buffer B, behind its read gate in the channel between the buffer's SRAMs at the southwest,
+both at about 327 ps at SS.
 
 The neighbours' registers should be clocked at the block's mean arrival, not at its pin, because
-the port budgets count from that mean. The registers on port paths sit within 24.2 ps of the mean
-of ``clk`` at SS (sign-off, r12).
+the port budgets count from that mean. The registers on port paths sit within 21.5 ps of the mean
+of ``clk`` at SS (sign-off, r15).
 
 Port budgets
 ============
@@ -291,10 +293,10 @@ driver on every input and 10 fF on every output.
 The shift budgets are 40% of the 10 ns shift period. In ``func`` the scan ports get 40% of the
 core period, although ``scan_en`` is held low there.
 
-To turn a budget into a time at the pins, add the mean arrival of the clock (275.1 ps for ``clk``
-at SS, r12). At SS a coefficient beat must therefore reach the west pins within 275.1 + 376 =
-651.1 ps of the ``clk`` edge at the clock pin, and an output is valid at the pin no later than
-941 - 28 - 424 + 275.1 = 764.1 ps after it, with 28 ps of setup uncertainty. With the Liberty
+To turn a budget into a time at the pins, add the mean arrival of the clock (275.4 ps for ``clk``
+at SS, r15). At SS a coefficient beat must therefore reach the west pins within 275.4 + 376 =
+651.4 ps of the ``clk`` edge at the clock pin, and an output is valid at the pin no later than
+941 - 28 - 424 + 275.4 = 764.4 ps after it, with 28 ps of setup uncertainty. With the Liberty
 models the top level needs no such sums, because their port arcs include the block's clock tree.
 
 Resets
@@ -390,28 +392,28 @@ so shift never writes an array. ``scan_en`` must be low in functional operation.
      - ``clk``
      - 2,566
      - same
-     - r12
+     - r15
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 2,566
      - same
-     - r12
+     - r15
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - 2,567
      - inverted
-     - r12
+     - r15
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``ring_clk``
      - 380
      - same
-     - r12
+     - r15
 
 Every scan flop (``SDFHx1``) has only an inverting output, so the polarity at ``scan_out`` follows
 the number of inversions along the chain, which the chain record of the scan stage counts. The
@@ -444,9 +446,9 @@ The M9 straps are the supply pins of the database. The LEF gives the M8 straps a
 well, so that the chip grid can join the block on either layer. Signals never use M8 or M9, and
 the LEF obstructs M1 to M7 over the whole block.
 
-The sign-off's static IR drop inside the block, fed at every M9 strap, is 2.03% (12.8 mV) on VDD
-and 1.71% (10.7 mV) on VSS against the specification's 3% per rail (r12). The worst point is at
-the root clock buffer near the northwest corner. In r12 the block drew 23.8 mW on the workload
+The sign-off's static IR drop inside the block, fed at every M9 strap, is 2.04% (12.8 mV) on VDD
+and 1.71% (10.8 mV) on VSS against the specification's 3% per rail (r15). The worst point is at
+the root clock buffer near the northwest corner. In r15 the block drew 23.8 mW on the workload
 at SS. Of this, 18.4 mW is SRAM power, 3.4 mW from the SRAM's own view and 2.5 mW added for every
 SRAM as active. The chip grid's drop down to the M9 straps adds to the block's own, so the chip's budget
 must leave room for it.
@@ -460,20 +462,20 @@ must leave room for it.
      - Limit
      - Run
    * - Full load, two coefficients every cycle (``workload``)
-     - 5.596 mW
+     - 5.597 mW
      - 100%
      -
-     - r12
+     - r15
    * - 4K30 input rate (``rate4k30``)
-     - 1.420 mW
+     - 1.422 mW
      - 25.4%
      - 35%
-     - r12
+     - r15
    * - Idle, configured, no beats (``idle``)
-     - 0.447 mW
+     - 0.448 mW
      - 8.0%
      - 15%
-     - r12
+     - r15
 
 Standard-cell figures are at SS, 0.63 V, 100 C with the named bench run's activity. The SRAM
 power rests on the SRAM's typical-only model, so it is an estimate, and so are the total power
@@ -571,12 +573,12 @@ Notes on the views:
   the cell views differ between the corners.
 * Each timing model is written in a session with only its own corner loaded, and from constraints
   without input drivers or derates, so that the top level applies its own. The models carry the
-  clock tree as its shortest and longest path: 229.2 and 297.4 ps for ``clk`` and 87.9 and
-  120.2 ps for ``ring_clk`` at SS, and 143.8 and 192.6 ps and 57.4 and 78.2 ps at FF (rising
-  edge, no derate, r12). The models have no supply pins, and the LEF carries them.
+  clock tree as its shortest and longest path: 229.0 and 295.1 ps for ``clk`` and 87.5 and
+  120.5 ps for ``ring_clk`` at SS, and 145.4 and 190.7 ps and 57.5 and 78.3 ps at FF (rising
+  edge, no derate, r15). The models have no supply pins, and the LEF carries them.
 * The SDC files name the register nearest the mean clock arrival as ``-reference_pin`` of every
   budget, so they are read with the netlist, not with the models. In ``shift`` that register and
-  its mean are taken over the ungated registers only (265.7 ps for ``clk`` at SS, r12), because
+  its mean are taken over the ungated registers only (267.2 ps for ``clk`` at SS, r15), because
   OpenSTA passes no clock edge through a clock gate whose test enable is held high.
 * The SRAM has only a typical view. No port arc passes through an SRAM, because every port is
   registered beside its pin.

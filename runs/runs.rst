@@ -209,6 +209,36 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0
      - 54,468
      - 7,909 cells + 4,213 macros
+   * - r14, ECO
+     - Vt swap, then the hold ECO on extracted parasitics: 35 buffers, no start cell moved, clean route
+     - 4
+     - +20.3 (ECO start)
+     - 0
+     - +0.9 (ECO start), +14.0 (ECO end)
+     - 0
+     - 0
+     - 55,434 (918 spares)
+     - not recorded
+   * - r14, sign-off
+     - GDS, ``signoff run`` failed grid and IR (1,836 open spare supply pins); own checks pass
+     - 4
+     - +20.3
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 55,434 (918 spares)
+     - 8,005 cells + 4,213 macros
+   * - r15, release
+     - clean run at the release commit: GDS, ``signoff run`` and ``--release`` (SIGNOFF PASS), own checks pass, hold ECO of 35 buffers, hand-off views
+     - 4
+     - +20.3
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 55,434 (918 spares)
+     - 8,005 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
@@ -218,5 +248,7 @@ whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order cha
 ``r10_region_gates_signoff.rst`` (the region-gate design through sign-off, reset at power-up),
 ``r11_eco_pin_access.rst`` (the ECO's route stopped on a pin without access),
 ``r12_signoff.rst`` (sign-off, hold by Vt swap in the ECO, leakage recovery, power and hold buffers),
-``r13_release.rst`` (the uninterrupted clean run of release 1.0, equal to r12).
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for r12.
+``r13_release.rst`` (the uninterrupted clean run of release 1.0, equal to r12),
+``r14_hold_eco_spares.rst`` (where hold is won, the hold ECO and its DRT-1231 fix, spare cells),
+``r15_release.rst`` (the clean run of release 1.1).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for r15.

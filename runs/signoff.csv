@@ -5,16 +5,16 @@ maracaibo_rc,bench_load_end_ns,49235
 maracaibo_rc,bench_load_start_ns,1394
 maracaibo_rc,bench_window_end_ns,10805
 maracaibo_rc,bench_window_start_ns,1395
-maracaibo_rc,cell_area_um2,7909.18
+maracaibo_rc,cell_area_um2,8004.94
 maracaibo_rc,core_area_um2,21157.3
 maracaibo_rc,die_area_um2,22458.6
 maracaibo_rc,excepted_endpoints,812
 maracaibo_rc,exceptions,14
-maracaibo_rc,hold_slack_ns,0.004513
+maracaibo_rc,hold_slack_ns,0.014016
 maracaibo_rc,max_delays_ns,0.941
 maracaibo_rc,period_ns,0.941
-maracaibo_rc,power_mw,23.7816
-maracaibo_rc,setup_slack_ns,0.020065
+maracaibo_rc,power_mw,23.7818
+maracaibo_rc,setup_slack_ns,0.020261
 maracaibo_rc,synth_cells,54242
 maracaibo_rc,timed_endpoints,33964
-maracaibo_rc,wire_length_um,270919
+maracaibo_rc,wire_length_um,271743

@@ -37,7 +37,7 @@ hold and setup goals of 10 ps. Release 1.1 is signed off (see Release).
 | at least 92% of flops behind clock gates | 99.44% | r15 |
 | SLVT at most 32% of cells | 0% (16,297 cells moved from LVT to RVT for leakage) | r15 |
 | idle power at most 15%, 4K30 at most 35% of full load | idle 8.0%, 4K30 25.4% of 5.597 mW (standard cells, SS, 100 C, own check) | r15 |
-| static IR drop at most 3% per rail | IR_FIGURES (sign-off) | r15 |
+| static IR drop at most 3% per rail | 2.04% on VDD, 1.71% on VSS (sign-off) | r15 |
 | signals on M1 to M7, power on M8 and M9 | held (sign-off routing) | r15 |
 | scan shift through every chain, no unknown control output after reset | pass (own checks on the final netlist) | r15 |
 | bench, coverage and mutants | every run passes on RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30 in the draw, control mutants 18 of 20 | r15, `make ci` |
@@ -86,7 +86,9 @@ buffers by class: 1,164 in r15 against 1,116 in r13, 35 of them from the ECO.
 - The hold margin of 14 ps in the ECO is 4 ps above the goal, from the gap between the flow and
   sign-off on one port path in r13. The block has not been timed flat inside a chip.
 - No fix with spare cells has been made. The spares hold no flop or clock gate, so a change that
-  needs a register needs a new base.
+  needs a register needs a new base. They are placed by the cells of the placed database, and on
+  the final database the bin at the west pins holds 1,203 cells for its one group (2.3 times the
+  average), because 368 hold and clock buffers join it later.
 - 133 `INVx1_ASAP7_75t_R` cells in `u_config_cdc` drive `config_received` bits that nothing
   reads (seen by the hand-off check of drivers without parasitics). Why synthesis keeps them was
   not looked into.
@@ -141,14 +143,17 @@ Each release is named by its commit on main.
 | release | commit | run | what changed |
 | --- | --- | --- | --- |
 | 1.0 | `84b30a0` | r13, in a fresh clone at `2078a80` | first sign-off at every target |
-| 1.1 | RELEASE_COMMIT | r15, in a fresh clone at `6ff5477` | hold and setup of 10 ps or more, an ECO that adds buffers and routes clean, 102 spare cell groups, the clock budget derived again |
+| 1.1 | `6ff5477` | r15, in a fresh clone at `6ff5477` | hold and setup of 10 ps or more, an ECO that adds buffers and routes clean, 102 spare cell groups, the clock budget derived again |
 
-In r15, in a fresh clone at `6ff5477` with an empty build folder, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` went from synthesis to GDS without a stop, gave SIGNOFF PASS and passed
-every own check. `signoff run signoff/maracaibo_rc.toml --release` then gave SIGNOFF PASS with an
-empty pending list, and `make handoff` built and loaded every view (see the run record). The
-commits between `6ff5477` and 1.1 change no stage of the flow. 1.0 stays buildable from its
-commit.
+The design of 1.0 is that of `2078a80`, and `84b30a0` adds only its run record. The design of 1.1
+is that of `6ff5477`. In r15, in a fresh clone at that commit with an empty build folder, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` went from synthesis to GDS without a stop, gave SIGNOFF
+PASS and passed every own check, in 84 minutes. `signoff run signoff/maracaibo_rc.toml --release`
+then gave SIGNOFF PASS with an empty pending list, and `make handoff` built and loaded every view
+(see the run record). The commits after `6ff5477` add the run records, `runs/signoff.csv`, these
+documents, `make hold_endpoints` with `scripts/hold_compare.py`, and the spare cells' colour in the
+layout picture, and change no stage of the flow. Each release is rebuilt by `make signoff` from a
+checkout of its commit.
 
 The views for chip integration are not committed. `make signoff` followed by `make handoff`
 rebuilds them into `build/handoff`: the GDS, an abstract LEF, Liberty models in `func` at SS and FF,
@@ -159,10 +164,12 @@ The SS and FF load checks also take every driver (cell output or input port) tha
 without parasitics and fail unless it is a tie cell output or drives nothing (no net, or a net
 without loads). The set is computed in STA and must equal the list of
 `report_parasitic_annotation`, and a partially annotated driver fails unless it is a tie cell. On
-the r13 database 260 drivers have no parasitics at either corner, and every one is accepted:
+the r15 database 1,076 drivers have no parasitics at either corner, and every one is accepted
+(260 on r13's, before the spare cells):
 
 | class | cell | drivers |
 | --- | --- | --- |
+| no net | outputs of the 816 spare gates (the spares' tie nets are routed and annotated) | 816 |
 | tie cell output | `TIELOx1_ASAP7_75t_R` (19 in `u_broadcast`, 8 in `u_scan_reader`) | 27 |
 | net without loads | `INVx1_ASAP7_75t_R` (133 in `u_config_cdc`, 1 in `u_scan_reader`) | 134 |
 | net without loads | `fakeram_256x64` read data of the two history banks, 48 bits each | 96 |
