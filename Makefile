@@ -167,11 +167,12 @@ bench:
 gate_probe:
 	tb/gate_probe.sh $(abspath $(BUILD))/gate_probe
 
-# CI: the bench with its coverage and mutants, the gate probe, the model's own tests, the mutant proofs, and the
-# flow through detailed placement
+# CI: the bench with its coverage and mutants, the gate probe, the model's own tests, the mutant proofs, the flow
+# through detailed placement, and ECO 1's patched copy with its model tests and bench
 ci: model_test gate_probe formal
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
 	$(MAKE) flow_ci
+	$(MAKE) eco1_ci
 
 # SCAN
 $(STAMPS)/scan.md5: $(RESULTS)/3_place.odb flow/libraries.tcl flow/scan_stitch.tcl flow/sink_order.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
@@ -251,9 +252,12 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff_run own_checks
 
+# Release 1.1 is the base, and metal ECO 1 on its final database is the released part. Both are signed off, each
+# with its own checks.
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 	@status=0; $(MAKE) --no-print-directory signoff_run || status=1; \
-	  $(MAKE) --no-print-directory own_checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory own_checks || status=1; \
+	  $(MAKE) --no-print-directory eco1_signoff || status=1; exit $$status
 
 signoff_run: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -325,3 +329,7 @@ formal:
 
 # HAND-OFF
 include flow/handoff.mk
+
+# METAL ECO 1
+include eco/eco1.mk
+include eco/checks.mk

@@ -366,3 +366,54 @@ or scan shift. The faults below were shown by working cases by hand, and none wa
      - The entry is written one edge after the transfer, as the RTL does, and the specification
        says so.
      - ``counts``.
+
+Review of metal ECO 1
+=====================
+
+Metal ECO 1 (release 1.2) adds the ratio floor and the metal revision of ``ID`` to release 1.1
+with spare cells and signal wiring alone. Its plan was read against the requirements, with the
+released design as facts, and worked through count 0, counts at E/64 and E/4, E = 1, E = 0, the
+held write, excluded entries, a frame start that clears a bank while a divide is in flight,
+resets and shift. Both functions came out right in every case worked. Three faults in the way the
+change was to be made were found, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO1-1
+     - The patched RTL through the base's synthesis script maps the zero detect to ``AND4x2``,
+       the write multiplexer to ``AO21x1`` and the ID decode to ``OA21x2``, ``AO32x1`` and
+       ``OR3x1``, partly in LVT. The spare groups hold seven RVT masters only, so a lookup of
+       the nearest spare of each synthesized master finds nothing for most of the cone.
+     - medium
+     - The change is a hand-written gate list in the spare masters (``eco/eco1_gates.tcl``). A
+       NAND2 or NOR2 may also be an OAI22 or AOI22 with paired or crossed inputs. The
+       resynthesized patched RTL serves only as the reference for equivalence.
+     - ``signoff`` ``equiv`` and ``rtl`` of the ECO netlist against the patched RTL, and
+       ``frozen`` with no cell added, removed, resized or moved (r16).
+   * - ECO1-2
+     - The zero detect drives twelve NOR2 inputs in several groups, about 27 fF. A spare
+       ``NOR2x1`` gives about 380 ps of transition at SS on all twelve loads, against the limit
+       of 320 ps.
+     - low
+     - A spare ``BUFx4`` drives the zero detect (about 91 ps at that load), and the timing
+       budget counts four gate levels.
+     - ``signoff`` ``electrical`` and ``slack`` on the ECO database at SS and FF (r16).
+   * - ECO1-3
+     - The hold ECO of release 1.1 destroyed the wires of 64 nets, and ``frozen`` counted 88
+       rerouted, so the router also rewires nets that it was not given, possibly clock wires.
+       With 4 ps of hold and 10 ps of setup above the goals, a moved neighbour can fall under a
+       goal, and only spares are left to mend it. The ``clock_tree`` item compares cells,
+       places and sinks, not wires.
+     - low
+     - The ECO compares hold at FF endpoint by endpoint and the clock report with the base's,
+       and fails on any endpoint under the hold goal (``make eco1_compare``). Routing with the
+       other wires held as special nets stays the fallback.
+     - ECO run record: endpoint comparison, insertion and skew before and after, nets rerouted
+       against nets touched (r16).

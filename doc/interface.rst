@@ -5,6 +5,10 @@ maracaibo-rc interface
 This document gives what is seen at the ports and registers of ``maracaibo_rc``. The algorithm
 behind the decisions, the sizes and the reset lengths are in the maracaibo-rc specification.
 
+It covers release 1.1 (metal revision 1) and release 1.2 (metal ECO 1, metal revision 2). The two
+differ only in the history ratio that a booked count writes, which later decisions see, and in
+the ``ID`` value. Ports, fields and cycle timing are the same.
+
 Ports
 =====
 
@@ -385,6 +389,10 @@ A booked count changes ``F`` at the end of cycle t + 3. Its history word and wri
 change at the end of cycle t + 19 for a divided ratio, or t + 3 for a zero estimate or a
 saturated ratio, one cycle later if the write meets a read of the same bank.
 
+In release 1.2 a divided ratio below 0x1000 is written as 0x1000 (maracaibo-rc specification,
+Count booking). The count is still timed as a divided ratio in the table above, and a write that
+is held by a read of its bank stores the floored word.
+
 Register ring
 =============
 
@@ -447,8 +455,9 @@ ignored on write.
    * - 0x00
      - ``ID``
      - RO
-     - Block identifier
-     - 0x52430001
+     - Block identifier, with the metal revision in ``[7:0]`` (1 in release 1.1, 2 in
+       release 1.2)
+     - 0x52430001 (1.1), 0x52430002 (1.2)
    * - 0x01
      - ``WEIGHT0``
      - RW

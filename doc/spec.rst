@@ -20,6 +20,11 @@ the maracaibo-rc interface document, and the chip-level view in the maracaibo-rc
 Coefficients enter on the west edge and decisions leave on the east edge. The floorplan follows
 that order, from the CTU buffers in the west through the lanes to the controller in the east.
 
+Release 1.1 is the base design, metal revision 1. Release 1.2 is metal ECO 1 on the base layers
+of 1.1, metal revision 2, made with the spare cells and signal wiring alone. It changes two
+functions: a floor on the history ratio (see Count booking) and the value of the ``ID`` register.
+Everything else in this document holds for both releases.
+
 Units
 =====
 
@@ -306,15 +311,76 @@ booked count does the following.
 
 #. ``F = clamp(F + (count << 4) - C_entry, 0, B16)``. If a decision and a count update ``F`` in
    the same cycle, both terms are added and the sum is clamped once.
-#. Unless the entry is excluded, the ratio ``Q = 0x4000`` if ``E_entry = 0``, else
-   ``Q = min(floor(count * 2^18 / E_entry), 0xFFFF)``. ``Q`` is written to bits 15:0 of row
-   ``row`` in bank ``parity``, with the other bits 0. If ``row = written_rows[parity]``, then
-   ``written_rows[parity]`` becomes ``row + 1``.
+#. Unless the entry is excluded, the ratio ``Q = 0x4000`` if ``E_entry = 0``. Otherwise
+   release 1.1 takes ``Q = min(floor(count * 2^18 / E_entry), 0xFFFF)`` and release 1.2 takes
+   ``Q = max(min(floor(count * 2^18 / E_entry), 0xFFFF), 0x1000)``. ``Q`` is written to bits
+   15:0 of row ``row`` in bank ``parity``, with the other bits 0. If
+   ``row = written_rows[parity]``, then ``written_rows[parity]`` becomes ``row + 1``.
 #. The entry is removed from the table.
 
 ``B16`` in both updates is taken from the active configuration at the time of the update. The
 ratio is actual over estimated bits in Q2.14, because ``count * 2^14 / (E / 16)`` equals
 ``count * 2^18 / E``.
+
+In release 1.1 a count far below its estimate stores a ratio near 0. The same row of the next
+frame is then corrected to about 0 at every lane, all lanes tie, and the row takes the highest
+QP whatever its content, while ``F`` is charged almost nothing for it. The floor of release 1.2
+keeps the correction at 0.25 or more, as saturation already keeps it below 4.0.
+
+In the RTL the floor acts on the divider's quotient after its register and ahead of the
+history's write data. Where quotient bits 15:12 are all 0, bit 12 is set and bits 11:0 are
+cleared. The divider itself is unchanged. Its zero-estimate value 0x4000 and saturated value
+0xFFFF have bits set in 15:12 and pass as they are. A write held for one cycle by a read of its
+bank stores the floored value too. No cycle at a port changes, and a count that the floor raises
+is timed as any divided ratio (maracaibo-rc interface, Row bit count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``E_entry``
+     - ``count``
+     - ``Q``, release 1.1
+     - ``Q``, release 1.2
+   * - 1000
+     - 0
+     - 0x0000
+     - 0x1000
+   * - 196,608
+     - 3,071
+     - 0x0FFE
+     - 0x1000
+   * - 196,608
+     - 3,072
+     - 0x1000
+     - 0x1000
+   * - 196,608
+     - 3,073
+     - 0x1001
+     - 0x1001
+   * - 1
+     - 0
+     - 0x0000
+     - 0x1000
+   * - 1
+     - 1
+     - 0xFFFF
+     - 0xFFFF
+   * - 1000
+     - 249
+     - 0xFEF9
+     - 0xFEF9
+   * - 1000
+     - 250
+     - 0xFFFF
+     - 0xFFFF
+   * - 0
+     - any
+     - 0x4000
+     - 0x4000
+   * - excluded entry
+     - any
+     - no write
+     - no write
 
 Frame start
 -----------
@@ -780,9 +846,11 @@ Special cases
   QP 51 and form one candidate (with six lanes, +1 to +3). At base QP 0 or 1 the negative lanes clip to QP 0.
 * Zero estimate. A row whose chosen estimate is 0 stores a ratio of 1.0, never a saturated one,
   so the same row of the next frame is not scaled up if it is busy. An all-zero row has
-  ``E = w_7`` times its block count, so E is 0 only with ``w_7 = 0``. A count of 0 against a
-  nonzero estimate stores a ratio of 0, and the next frame's row is then corrected to 0.
-* Saturated ratio. A count of more than four times the estimate stores ``0xFFFF``. The divider
+  ``E = w_7`` times its block count, so E is 0 only with ``w_7 = 0``.
+* Low count. A count of 0 against a nonzero estimate stores a ratio of 0 in release 1.1, and the
+  next frame's row is then corrected to 0. Release 1.2 stores 0x1000, so that row is corrected
+  to a quarter of its estimate.
+* Saturated ratio. A count of four times the estimate or more stores ``0xFFFF``. The divider
   detects this (``4 * count >= E``) before it starts.
 * Fullness limits. ``F`` is clamped to 0 and to ``B16`` at every update, with the
   ``buffer_size`` of the active configuration. A smaller ``buffer_size`` takes effect at the

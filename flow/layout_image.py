@@ -7,6 +7,10 @@ import pya
 lef_files = os.environ["LEF_FILES"].split()
 def_file = os.environ["DEF_FILE"]
 image_file = os.environ["IMAGE_FILE"]
+used_spares = set()
+if os.environ.get("USED_SPARES"):
+    with open(os.environ["USED_SPARES"]) as stream:
+        used_spares = set(stream.read().split())
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
@@ -30,10 +34,17 @@ palette = [
     "#c5b0d5", "#c49c94", "#f7b6d2", "#dbdb8d", "#9edae5", "#393b79",
 ]
 units = {}
+# Used spares are a fraction of a micron wide, so each is marked by a square a hundredth of the die high.
+marker = top.dbbox().height() / layout.dbu / 100
 for instance in top.each_inst():
     if instance.cell.bbox_per_layer(outline).empty():
         continue
     name = instance.property("name") or ""
+    if name in used_spares:
+        if "spare_used" not in units:
+            units["spare_used"] = layout.layer(1000 + len(units), 0)
+        top.shapes(units["spare_used"]).insert(instance.bbox_per_layer(outline).enlarged(int(marker)))
+        continue
     if instance.cell.name.startswith("fakeram"):
         unit = "sram"
     elif name.startswith("spare_"):
@@ -48,7 +59,7 @@ for instance in top.each_inst():
         units[unit] = layout.layer(1000 + len(units), 0)
     top.shapes(units[unit]).insert(instance.bbox_per_layer(outline))
 
-colors = {"sram": "#202020", "top": "#d0d0d0", "spare": "#ff0000"}
+colors = {"sram": "#202020", "top": "#d0d0d0", "spare": "#ff0000", "spare_used": "#00b050"}
 for index, unit in enumerate(sorted(name for name in units if name not in colors)):
     colors[unit] = palette[index % len(palette)]
 shown = {layout.get_info(layer).layer: colors[unit] for unit, layer in units.items()}
@@ -56,7 +67,7 @@ shown[28] = "#e0b040"
 
 # LEGEND
 # One swatch and name for each unit, east of the die, so that the picture explains itself.
-names = {"sram": "SRAM", "top": "top level, taps and fill", "spare": "spare cells"}
+names = {"sram": "SRAM", "top": "top level, taps and fill", "spare": "spare cells", "spare_used": "spare cells used"}
 label_layer = layout.layer(236, 0)
 die = top.bbox()
 step = die.height() // 16
