@@ -46,7 +46,9 @@ def load_clock(path):
         if section == "insertion" and len(fields) >= 10:
             mode, corner, clock = fields[:3]
             rows[(mode, corner, clock)] = (float(fields[5]), float(fields[7]), fields[9])
-        elif section == "slew" and len(fields) >= 6 and fields[0] in ("func", "shift"):
+        elif section == "slew" and not fields:
+            section = None
+        elif section == "slew" and len(fields) >= 6 and fields[1] in ("slow", "typical", "fast"):
             slews[tuple(fields[:3])] = float(fields[5])
     if not rows or not slews:
         sys.exit(f"{path}: no insertion or slew table")
@@ -55,6 +57,7 @@ def load_clock(path):
 
 def load_routes(path):
     routes = {}
+    pins = {}
     inside = False
     name = None
     body = []
@@ -67,8 +70,9 @@ def load_routes(path):
                 break
             if not inside:
                 continue
-            if line.startswith("- "):
+            if line.lstrip().startswith("- "):
                 name = line.split()[1]
+                header = line.split("+")[0]
                 body = []
             elif name is not None:
                 body.append(line.strip())
@@ -76,10 +80,11 @@ def load_routes(path):
                 text = " ".join(body)
                 routed = text.find("+ ROUTED")
                 routes[name] = text[routed:] if routed >= 0 else ""
+                pins[name] = header.count("(")
                 name = None
     if not routes:
         sys.exit(f"{path}: no NETS section")
-    return routes
+    return routes, pins
 
 
 def main():
@@ -142,14 +147,15 @@ def main():
 
     # ROUTING
     touched = set(Path(args.touched).read_text().split())
-    base_routes = load_routes(args.def_base)
-    eco_routes = load_routes(args.def_eco)
+    base_routes, _ = load_routes(args.def_base)
+    eco_routes, eco_pins = load_routes(args.def_eco)
     rerouted = {name for name, route in eco_routes.items() if base_routes.get(name) != route}
     others = sorted(rerouted - touched)
     print(f"Nets: {len(touched)} touched by the ECO, {len(rerouted)} rerouted, {len(others)} of them untouched")
     for name in others:
         print(f"  rerouted, not touched: {name}")
-    unrouted = sorted(name for name in touched if name in eco_routes and not eco_routes[name])
+    # A net left with its driver alone, such as a ratio bit that the floor replaced, needs no wire.
+    unrouted = sorted(name for name in touched if name in eco_routes and not eco_routes[name] and eco_pins[name] > 1)
     if unrouted:
         fail(f"{len(unrouted)} touched nets without a route, first {unrouted[0]}")
 

@@ -34,6 +34,7 @@ palette = [
     "#c5b0d5", "#c49c94", "#f7b6d2", "#dbdb8d", "#9edae5", "#393b79",
 ]
 units = {}
+marked = []
 # Used spares are a fraction of a micron wide, so each is marked by a square a hundredth of the die high.
 marker = top.dbbox().height() / layout.dbu / 100
 for instance in top.each_inst():
@@ -41,9 +42,7 @@ for instance in top.each_inst():
         continue
     name = instance.property("name") or ""
     if name in used_spares:
-        if "spare_used" not in units:
-            units["spare_used"] = layout.layer(1000 + len(units), 0)
-        top.shapes(units["spare_used"]).insert(instance.bbox_per_layer(outline).enlarged(int(marker)))
+        marked.append(instance.bbox_per_layer(outline).enlarged(int(marker)))
         continue
     if instance.cell.name.startswith("fakeram"):
         unit = "sram"
@@ -58,6 +57,12 @@ for instance in top.each_inst():
     if unit not in units:
         units[unit] = layout.layer(1000 + len(units), 0)
     top.shapes(units[unit]).insert(instance.bbox_per_layer(outline))
+
+# The last layer is drawn on top, so the used spares' marks come last.
+if marked:
+    units["spare_used"] = layout.layer(1000 + len(units), 0)
+    for box in marked:
+        top.shapes(units["spare_used"]).insert(box)
 
 colors = {"sram": "#202020", "top": "#d0d0d0", "spare": "#ff0000", "spare_used": "#00b050"}
 for index, unit in enumerate(sorted(name for name in units if name not in colors)):
