@@ -343,6 +343,10 @@ and so on. Each node delays every byte by one ``ring_clk`` cycle, and a response
 of the ring back to the master. The chip's ring order therefore decides which hop value reaches
 which pipeline, and software must use the same order.
 
+Software can tell the releases apart by ``ID``: bits 7:0 hold the metal revision, 1 in release
+1.1 (0x52430001) and 2 in release 1.2 (0x52430002). Both releases have the same pins, outline,
+grid and cell placement, so one floorplan slot serves either.
+
 Configuration written on the ring is applied at the next frame start. A write takes effect at a
 frame if its last byte reaches the node at least 100 ns before that frame starts. ``FULLNESS``
 and ``COUNTERS`` are copies from the core and are at most one handshake round old.
@@ -529,15 +533,31 @@ A metal-only fix on the final database takes these steps:
    ``signoff/maracaibo_rc_eco.toml`` does for the hold ECO.
 
 The block's own hold ECO (``flow/eco.tcl``) routes in the same way after it adds buffers, and in
-r15 it added 35 cells, moved none, rerouted 88 nets and left a clean route. No fix with spare cells
-has been made, so that path itself has not been tried.
+r15 it added 35 cells, moved none, rerouted 88 nets and left a clean route.
+
+Metal ECO 1 (release 1.2) is such a fix. ``eco/eco1.tcl`` takes a hand-written gate list
+(``eco/eco1_gates.tcl``), finds each gate's nets by query on the final database of release 1.1,
+and gives each gate the nearest free spare of a fitting master. A NAND2 or NOR2 may also be an
+``OAI22x1`` or ``AOI22x1`` with paired or crossed inputs. The ratio floor took 17 cells in six
+groups beside the divider and the history's write path, among them a ``BUFx4`` for the zero
+detect, and the metal revision took three cells and one tie of the group inside the ring node.
+That leaves 796 free spares, and 95 of the 102 groups whole. Its own sign-off configuration
+(``signoff/maracaibo_rc_eco1.toml``) holds the base layers, clock tree, pins and outline of the
+base's final database under ``[frozen]``, with no cell added, removed, resized or moved, and
+compares the layout with the patched RTL. The ECO's run records give the spares used and the
+figures before and after.
+
+A change that needs a register, a clock gate or more logic than the groups near it hold needs a
+new base.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds every view from the final database of ``make signoff`` into
-``build/handoff``, and then loads each view in the tool that would use it. The target fails when
-a load fails. The views are not kept in the repository.
+``build/handoff`` for release 1.1 and into ``build/eco1/views/handoff`` for release 1.2, and then
+loads each view in the tool that would use it. The target fails when a load fails, or when the
+LEF of release 1.2 differs from that of release 1.1 in its outline or in any pin. The views are
+not kept in the repository. The files below have the same names in both folders.
 
 .. list-table::
    :header-rows: 1

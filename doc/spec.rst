@@ -1296,6 +1296,23 @@ been accepted, with the lag L fixed per case.
        Drains and a room stall that end during a pause of the source, and a frame whose first
        beat comes after the frame may start.
 
+Release 1.2 has its own bench, the base bench with ECO 1's patch, and keeps the twelve runs.
+``history`` gains four cases, and each checked row names the later decision that reads its
+stored ratio. The case generator fails a check unless that decision changes when the stored
+word is wrong in the way that the check names (unfloored, bit 0 inverted, written although
+excluded, or written after the clear), so that a case cannot go blind.
+
+* Counts of 0 against estimates of 1 and of 758,625, ratios of 0x0FFF, 0x1000 and 0x1001, a
+  zero estimate, and saturated counts at E = 1 and at E = 543,405.
+* Counts of 0 and 1 at each of 15 frame boundaries of the held-write sweep, so that held writes
+  store floored words.
+* Excluded entries with a count of 0, read three frames later, which must still hold no word.
+* Counts of 0 whose divide meets the next frame start, which clears the bank.
+
+``ring`` reads ``ID`` as 0x52430002 and reads every other register after writes of 01 and 10 to
+bits 1:0 of every writable one, and the unmapped addresses one bit away from ``ID``. The same
+bench run on the final netlist of release 1.1 fails in ``history`` and ``ring`` alone.
+
 The bench sees only the ports, so it also runs on the netlists. A second top,
 ``maracaibo_rc_gates_tb``, holds the bench and probes the three region enable flops, the
 synchronized acknowledge of the configuration crossing and the lanes' row sums.

@@ -145,9 +145,10 @@ eco1_cell_shares: $(ECO1_RESULTS)/6_final.odb $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && SHARES_DB=$(ECO1_RESULTS)/6_final.odb SHARES_REPORT=$(ECO1_REPORTS)/cell_shares.rpt \
 	  openroad -no_init -no_splash -exit scripts/cell_shares.tcl
 
-eco1_power_ratio: $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef $(OBJECTS)/vars.sh
+eco1_power_ratio: $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef $(ECO1_DIR)/design.json $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && python3 scripts/power_ratio.py --netlist $(ECO1_RESULTS)/6_final.v \
-	  --spef $(ECO1_RESULTS)/6_final.spef --sdc constraints/func.sdc --work $(ECO1_FLOW)/power_ratio \
+	  --spef $(ECO1_RESULTS)/6_final.spef --sdc constraints/func.sdc --design $(ECO1_DIR)/design.json \
+	  --work $(ECO1_FLOW)/power_ratio \
 	  --report $(ECO1_REPORTS)/power_ratio.rpt
 
 ECO1_OWN_CHECKS = eco1_compare eco1_compare_bad eco1_scan_sim eco1_reset_xcheck eco1_cell_shares eco1_power_ratio eco1_check_spares \

@@ -79,12 +79,12 @@ def wait_all(jobs, timeout):
 
 
 # DESIGN DESCRIPTION
-def read_design():
-    design = json.loads((ROOT / "design.json").read_text())
+def read_design(path):
+    design = json.loads((ROOT / path).read_text())
     bench = design["bench"]
     for name in RUNS:
         if f"+test={name}" not in bench["plusargs"]:
-            raise CheckError(f"design.json lists no bench run +test={name}")
+            raise CheckError(f"{path} lists no bench run +test={name}")
     return design
 
 
@@ -300,6 +300,7 @@ def main():
     parser.add_argument("--report", required=True, type=Path, help="report file")
     parser.add_argument("--liberty", nargs="*", help="slow-corner Liberty files "
                         "(default: $WC_NLDM_LIB_FILES and $ADDITIONAL_LIBS)")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design file with the bench")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool step")
     args = parser.parse_args()
@@ -329,7 +330,7 @@ def main():
         missing = [path for path in liberty if not Path(path).is_file()]
         if missing:
             raise CheckError(f"missing Liberty files: {' '.join(missing)}")
-        design = read_design()
+        design = read_design(args.design)
         period_ns = design["clocks"][0]["period_ns"]
         args.work.mkdir(parents=True, exist_ok=True)
 
