@@ -239,6 +239,16 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0
      - 55,434 (918 spares)
      - 8,005 cells + 4,213 macros
+   * - r16, metal ECO 1
+     - ECO 1 on a copy of r15's build: 20 spares and a tie rewired, clean route, every sign-off check but ``record`` passes, the base's netlist fails ECO 1's bench in ``history`` and ``ring`` alone
+     - 4
+     - +20.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 55,434 (20 spares used)
+     - 8,005 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
@@ -250,5 +260,7 @@ whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order cha
 ``r12_signoff.rst`` (sign-off, hold by Vt swap in the ECO, leakage recovery, power and hold buffers),
 ``r13_release.rst`` (the uninterrupted clean run of release 1.0, equal to r12),
 ``r14_hold_eco_spares.rst`` (where hold is won, the hold ECO and its DRT-1231 fix, spare cells),
-``r15_release.rst`` (the clean run of release 1.1).
+``r15_release.rst`` (the clean run of release 1.1),
+``r16_eco1_development.rst`` (metal ECO 1 on r15's database, the spares used, the comparison with
+the base).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for r15.
