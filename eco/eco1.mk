@@ -187,12 +187,13 @@ eco1_handoff: $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.odb $(ECO1_RES
 	python3 eco/lef_compare.py $(HANDOFF)/$(HANDOFF_NAME).lef $(ECO1_HANDOFF)/$(HANDOFF_NAME).lef
 	$(MAKE) --no-print-directory eco1_lef_compare_bad
 
-# The comparison must fail on a copy of the base's LEF with one pin shape moved.
+# The comparison must fail on a copy of the base's LEF with the first pin shape moved. The address matches a RECT line, not
+# the RECT inside DIRECTION.
 .PHONY: eco1_lef_compare_bad
 
 eco1_lef_compare_bad: $(HANDOFF)/$(HANDOFF_NAME).lef
 	@mkdir -p $(ECO1_OBJECTS)
-	sed '0,/RECT/s/RECT  */RECT 1/' $< > $(ECO1_OBJECTS)/pin_moved.lef
+	sed '0,/^ *RECT /s/RECT  */RECT 1/' $< > $(ECO1_OBJECTS)/pin_moved.lef
 	! python3 eco/lef_compare.py $< $(ECO1_OBJECTS)/pin_moved.lef > $(ECO1_OBJECTS)/pin_moved.log
 	grep "^FAIL 0 pins in one view only, 1 pins changed" $(ECO1_OBJECTS)/pin_moved.log
 
