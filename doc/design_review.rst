@@ -396,7 +396,7 @@ change was to be made were found, and the plan was changed for each.
        NAND2 or NOR2 may also be an OAI22 or AOI22 with paired or crossed inputs. The
        resynthesized patched RTL serves only as the reference for equivalence.
      - ``signoff`` ``equiv`` and ``rtl`` of the ECO netlist against the patched RTL, and
-       ``frozen`` with no cell added, removed, resized or moved (r16).
+       ``frozen`` with no cell added, removed, resized or moved (r16, r17).
    * - ECO1-2
      - The zero detect drives twelve NOR2 inputs in several groups, about 27 fF. A spare
        ``NOR2x1`` gives about 380 ps of transition at SS on all twelve loads, against the limit
@@ -404,7 +404,7 @@ change was to be made were found, and the plan was changed for each.
      - low
      - A spare ``BUFx4`` drives the zero detect (about 91 ps at that load), and the timing
        budget counts four gate levels.
-     - ``signoff`` ``electrical`` and ``slack`` on the ECO database at SS and FF (r16).
+     - ``signoff`` ``electrical`` and ``slack`` on the ECO database at SS and FF (r16, r17).
    * - ECO1-3
      - The hold ECO of release 1.1 destroyed the wires of 64 nets, and ``frozen`` counted 88
        rerouted, so the router also rewires nets that it was not given, possibly clock wires.
@@ -416,4 +416,5 @@ change was to be made were found, and the plan was changed for each.
        and fails on any endpoint under the hold goal (``make eco1_compare``). Routing with the
        other wires held as special nets stays the fallback.
      - ECO run record: endpoint comparison, insertion and skew before and after, nets rerouted
-       against nets touched (r16).
+       against nets touched (r16, r17). In r16, 11 clock root nets that the ECO did not touch
+       were reshaped, and insertion moved by 0.1 ps at most.

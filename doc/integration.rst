@@ -9,8 +9,11 @@ clocks, resets and register ring are on the north edge, and the scan ports are o
 Port fields and cycle timing are given in the maracaibo-rc interface document, and reset and
 clock behaviour in the maracaibo-rc specification.
 
-The figures in these notes are marked with their run. Those of r15 come from the clean run of
-release 1.1. Those of r12 come from release 1.0 and were not measured again, because release 1.1
+The figures in these notes are marked with their run. Those of r17 come from the clean run of
+release 1.2, metal ECO 1 on release 1.1. Those of r15 come from the clean run of release 1.1,
+and hold for release 1.2 too where no r17 figure is given, because ECO 1 kept every cell, the
+pins, the grid and the clock tree (r17 rebuilt r15's final netlist and DEF byte for byte, and
+moved insertion by 0.1 ps at most). Those of r12 come from release 1.0 and were not measured again, because release 1.1
 kept the pins, the floorplan and the grid (r13 built the same netlist and layout as r12, byte for
 byte).
 
@@ -541,7 +544,7 @@ and gives each gate the nearest free spare of a fitting master. A NAND2 or NOR2 
 ``OAI22x1`` or ``AOI22x1`` with paired or crossed inputs. The ratio floor took 17 cells in six
 groups beside the divider and the history's write path, among them a ``BUFx4`` for the zero
 detect, and the metal revision took three cells and one tie of the group inside the ring node.
-That leaves 796 free spares, and 95 of the 102 groups whole. Its own sign-off configuration
+That leaves 796 free spares, and 95 of the 102 groups whole (r17). Its own sign-off configuration
 (``signoff/maracaibo_rc_eco1.toml``) holds the base layers, clock tree, pins and outline of the
 base's final database under ``[frozen]``, with no cell added, removed, resized or moved, and
 compares the layout with the patched RTL. The ECO's run records give the spares used and the
@@ -602,7 +605,8 @@ Notes on the views:
   OpenSTA passes no clock edge through a clock gate whose test enable is held high.
 * The SRAM has only a typical view. No port arc passes through an SRAM, because every port is
   registered beside its pin.
-* The worst hold slack inside the block is +14.0 ps at FF (sign-off, r15), with the clock pin
+* The worst hold slack inside the block is +14.1 ps at FF in release 1.2 (sign-off, r17) and
+  +14.0 ps in release 1.1 (r15), with the clock pin
   driven by a ``BUFx4_ASAP7_75t_R``. The block is signed off with at least 10 ps of hold slack,
   because hold inside an ASAP7 block has read 4 to 6 ps worse in flat chip timing, from the chip's
   clock-pin slew and edge parasitics. The block has not been timed flat inside a chip, so the top

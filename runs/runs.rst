@@ -249,6 +249,16 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0
      - 55,434 (20 spares used)
      - 8,005 cells + 4,213 macros
+   * - r17, release
+     - clean run of release 1.2: the base rebuilt byte for byte, ECO 1 to GDS, ``signoff run`` and ``--release`` on both (SIGNOFF PASS), own checks pass on both, hand-off views of both
+     - 4
+     - +20.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 55,434 (20 spares used)
+     - 8,005 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
@@ -262,5 +272,5 @@ whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order cha
 ``r14_hold_eco_spares.rst`` (where hold is won, the hold ECO and its DRT-1231 fix, spare cells),
 ``r15_release.rst`` (the clean run of release 1.1),
 ``r16_eco1_development.rst`` (metal ECO 1 on r15's database, the spares used, the comparison with
-the base).
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for r15.
+the base), ``r17_release.rst`` (the clean run of release 1.2).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both releases in r17.
