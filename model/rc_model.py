@@ -12,6 +12,7 @@ LAST_GROUP = [0, 1, 2, 3, 4, 4, 5, 5, 6, 6, 6, 6, 7, 7, 7, 7,
               8, 8, 8, 8, 8, 8, 8, 8, 9, 9, 9, 9, 9, 9, 9, 9]
 
 RATIO_ONE = 0x4000
+RATIO_MIN = 0x1000
 RATIO_MAX = 0xFFFF
 ESTIMATE_MAX = 0xFFFFF
 COUNT_MASK = (1 << 22) - 1
@@ -30,7 +31,7 @@ REGISTERS = {
     "FULLNESS": 0x10,
     "COUNTERS": 0x11,
 }
-REGISTER_ID = 0x52430001
+REGISTER_ID = 0x52430002
 WRITABLE = {
     0x01: 0xFFFFFFFF,
     0x02: 0xFFFFFFFF,
@@ -468,7 +469,7 @@ class RateController:
             if entry.estimate == 0:
                 ratio = RATIO_ONE
             else:
-                ratio = min((count << 18) // entry.estimate, RATIO_MAX)
+                ratio = max(min((count << 18) // entry.estimate, RATIO_MAX), RATIO_MIN)
             bank = entry.parity
             self.history[bank][entry.row] = ratio
             if entry.row == self.written_rows[bank]:

@@ -1175,6 +1175,12 @@ module rc_controller #(
                        recompute_issue | recompute_tree | recompute_add | delta_stage | count_book |
                        divide_stage;
 
+  // RATIO FLOOR
+  // A quotient below 0x1000 is written as 0x1000, so that the next frame
+  // never scales the row's estimates by less than a quarter.
+  wire        ratio_low = (div_ratio[15:12] == 4'd0);
+  wire [15:0] floored_ratio = ratio_low ? 16'h1000 : div_ratio;
+
   // OUTPUTS
   assign lane_sum_taken = taken_toggle;
   assign m_dec_valid = dec_valid_q;
@@ -1192,6 +1198,6 @@ module rc_controller #(
   assign hist_wr_en = write_history;
   assign hist_wr_bank = book_parity;
   assign hist_wr_row = book_row;
-  assign hist_wr_ratio = div_ratio;
+  assign hist_wr_ratio = floored_ratio;
 
 endmodule

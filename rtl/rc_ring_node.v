@@ -27,7 +27,7 @@ module rc_ring_node (
   localparam [7:0] ADDR_FULLNESS     = 8'h10;
   localparam [7:0] ADDR_COUNTERS     = 8'h11;
 
-  localparam [31:0] ID_VALUE            = 32'h5243_0001;
+  localparam [31:0] ID_VALUE            = 32'h5243_0002;  // bits 7:0 metal revision
   localparam [31:0] WEIGHT0_RESET       = 32'h1010_1018;
   localparam [31:0] WEIGHT1_RESET       = 32'h1010_100C;
   localparam [8:0]  DEADZONE_RESET      = 9'd171;

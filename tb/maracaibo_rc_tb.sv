@@ -19,7 +19,7 @@ module maracaibo_rc_tb;
   localparam real RING_PHASE_NS = 3.37;
   localparam real RING_RESET_NS = RING_RESET_CYCLES * 2.0 * RING_HALF_NS + 0.2;
 
-  localparam [31:0] ID_VALUE = 32'h5243_0001;
+  localparam [31:0] ID_VALUE = 32'h5243_0002;    // metal revision 2 in [7:0]
   localparam [39:0] PARITY_BIT = 40'h40_0000_0000;
 
   localparam [7:0] REG_ID = 8'h00;
@@ -174,6 +174,7 @@ module maracaibo_rc_tb;
 
   string test_name = "";
   string case_name = "";
+  string case_root = "build/eco1/src/tests/cases/";
   integer beat_total = 0;
   integer command_total = 0;
   integer count_total = 0;
@@ -186,6 +187,15 @@ module maracaibo_rc_tb;
   integer config_frame = 0;                     // frames whose ring writes are in place
   bit ring_busy = 1'b0;
   bit writer_active = 1'b0;
+
+  // Checked rows: the decision that reads each checked ratio, and the count that stores it
+  string reader_check [int];
+  integer reader_writer [int];
+  integer check_reader [int];
+  integer check_ready [int];                    // least cycles until s_bits_ready rises, 0 if free
+  bit ready_watch = 1'b0;
+  integer ready_count = 0;
+  integer ready_taken_cycle = 0;
 
   // DRIVER STATE
   bit stream_enable = 1'b0;
@@ -309,6 +319,12 @@ module maracaibo_rc_tb;
                      $signed(value[29:26]), value[19:0]);
   endfunction
 
+  function automatic string check_label(input integer decision);
+    if (!reader_check.exists(decision))
+      return "";
+    return $sformatf("check %s: ", reader_check[decision]);
+  endfunction
+
   function automatic [43:0] core_outputs();
     return {s_coef_tready, s_cmd_ready, s_bits_ready, m_dec_valid, m_dec_data};
   endfunction
@@ -324,7 +340,7 @@ module maracaibo_rc_tb;
 
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
     require_file({folder, "sizes.hex"});
     require_file({folder, "beats.hex"});
     require_file({folder, "commands.hex"});
@@ -363,6 +379,7 @@ module maracaibo_rc_tb;
     for (int i = 0; i < ring_total; i++)
       if (ring_frame_mem[i] > last_write_frame)
         last_write_frame = ring_frame_mem[i];
+    read_checks(folder);
     case_serial = case_serial + 1;
     config_frame = 0;
     case_name = name;
@@ -371,9 +388,36 @@ module maracaibo_rc_tb;
     restart_case();
   endtask
 
+  task automatic read_checks(input string folder);
+    integer handle;
+    integer reader;
+    integer writer;
+    integer ready;
+    string line;
+    string name;
+    reader_check.delete();
+    reader_writer.delete();
+    check_reader.delete();
+    check_ready.delete();
+    ready_watch = 1'b0;
+    require_file({folder, "checks.txt"});
+    handle = $fopen({folder, "checks.txt"}, "r");
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%d %d %d %s", reader, writer, ready, name) != 4)
+        fail($sformatf("bad line in %schecks.txt: %s", folder, line));
+      reader_check[reader] = name;
+      reader_writer[reader] = writer;
+      check_reader[writer] = reader;
+      check_ready[writer] = ready;
+    end
+    $fclose(handle);
+  endtask
+
   task automatic read_ring_list(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
     require_file({folder, "sizes.hex"});
     require_file({folder, "ring.hex"});
     $readmemh({folder, "sizes.hex"}, other_size_mem);
@@ -386,7 +430,7 @@ module maracaibo_rc_tb;
   // A second case with the same beats and commands whose decisions are also accepted.
   task automatic load_other(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
     require_file({folder, "sizes.hex"});
     require_file({folder, "beats.hex"});
     require_file({folder, "decisions.hex"});
@@ -824,8 +868,12 @@ module maracaibo_rc_tb;
       fail($sformatf("decision %0d of %s: expected %s or %s, seen %s", decision_index, case_name,
                      decision_text(expected), decision_text(other), decision_text(m_dec_data)));
     else
-      fail($sformatf("decision %0d of %s: expected %s, seen %s", decision_index, case_name,
-                     decision_text(expected), decision_text(m_dec_data)));
+      fail($sformatf("%sdecision %0d of %s: expected %s, seen %s", check_label(decision_index),
+                     decision_index, case_name, decision_text(expected), decision_text(m_dec_data)));
+    if (!failed && reader_check.exists(decision_index))
+      $display("check %s: decision %0d of %s reads the ratio of decision %0d: %s",
+               reader_check[decision_index], decision_index, case_name,
+               reader_writer[decision_index], decision_text(m_dec_data));
     if (ready_low_cycle < row_end_cycle[decision_index]) begin
       latency = head_cycle - row_end_cycle[decision_index];
       if (latency > worst_latency)
@@ -852,6 +900,11 @@ module maracaibo_rc_tb;
       if (status_dropped < 255)
         status_dropped = status_dropped + 1;
     end else begin
+      if (check_ready.exists(count_index) && check_ready[count_index] > 0) begin
+        ready_watch = 1'b1;
+        ready_count = count_index;
+        ready_taken_cycle = cycle;
+      end
       count_index = count_index + 1;
       early_count_cycle = cycle;
       if (command_after_count) begin
@@ -859,6 +912,24 @@ module maracaibo_rc_tb;
         command_release = cycle;
       end
     end
+  endfunction
+
+  // A checked count must hold s_bits_ready low for at least the time that its kind of booking
+  // takes. It can take longer while the controller is busy with a decision.
+  function automatic void check_ready_return();
+    integer waited;
+    string name;
+    if (!ready_watch || cycle == ready_taken_cycle || !s_bits_ready)
+      return;
+    ready_watch = 1'b0;
+    waited = cycle - ready_taken_cycle;
+    name = reader_check[check_reader[ready_count]];
+    if (waited < check_ready[ready_count])
+      fail($sformatf("check %s: s_bits_ready rose %0d cycles after the count of decision %0d, before %0d",
+                     name, waited, ready_count, check_ready[ready_count]));
+    else
+      $display("check %s: s_bits_ready rose %0d cycles after the count of decision %0d (at least %0d)",
+               name, waited, ready_count, check_ready[ready_count]);
   endfunction
 
   function automatic void check_latency();
@@ -911,6 +982,7 @@ module maracaibo_rc_tb;
         note_command();
       if (m_dec_valid)
         note_decision();
+      check_ready_return();
       if (count_taken)
         note_count();
       if (junk_due)
@@ -1015,6 +1087,15 @@ module maracaibo_rc_tb;
       fail($sformatf("ring packet %h came back as %h, expected %h", ring_packet(op, hop, address, data),
                      packet, expected));
   endtask
+
+  function automatic [31:0] register_mask(input [7:0] address);
+    case (address)
+      REG_QUANT: return 32'h0000_01FF;
+      REG_BUFFER_SIZE, REG_TARGET_LEVEL: return 32'h0FFF_FFFF;
+      REG_GAIN: return 32'h0000_000F;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
 
   task automatic ring_write(input [7:0] address, input [31:0] data);
     ring_expect(OP_WRITE, 6'd0, address, data, ring_packet(OP_RESPONSE, 6'd0, address, data));
@@ -1130,8 +1211,10 @@ module maracaibo_rc_tb;
     core_reset_release(start_traffic);
   endtask
 
-  // Both resets fall just after time zero, so their asynchronous assertion is an edge.
+  // Both resets fall just after time zero, so their asynchronous assertion is an edge. The ring
+  // run checks the metal revision, so here only the identifier above it must answer.
   task automatic power_on();
+    reg [31:0] value;
     #(0.1);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1147,7 +1230,9 @@ module maracaibo_rc_tb;
     rst_n = 1'b1;
     wait (ring_rst_n);
     repeat (4) @(posedge ring_clk);
-    ring_check(REG_ID, ID_VALUE);
+    ring_read(REG_ID, value);
+    if (value[31:8] !== ID_VALUE[31:8])
+      fail($sformatf("ID reads %h, expected %h in bits 31:8", value, ID_VALUE));
   endtask
 
   // TRAFFIC CONTROL
@@ -1364,6 +1449,35 @@ module maracaibo_rc_tb;
     load_case("history_ratio");
     check_stalls = 1'b1;
     play_case();
+
+    // Ratios around the floor at 0x1000, estimates of 1 and 0 and a saturated count, each read back
+    // by the same row of the next frame
+    fresh_start();
+    load_case("history_floor");
+    play_case();
+
+    // Counts of 0 and 1 in the write that meets the next frame's read, as in history_hold
+    fresh_start();
+    load_case("history_floor_hold");
+    check_stalls = 1'b0;
+    ready_mode = READY_AROUND_WRITE;
+    write_gap_index = 0;
+    write_gap = 14;
+    play_case();
+    ready_mode = READY_HIGH;
+
+    // Counts of 0 for entries that a frame start has excluded
+    fresh_start();
+    load_case("history_floor_excluded");
+    check_stalls = 1'b1;
+    play_case();
+
+    // Frame starts swept across the divide of a count of 0, as in history_switch
+    fresh_start();
+    load_case("history_floor_switch");
+    command_mode = COMMAND_STAGGER;
+    play_case();
+    command_mode = COMMAND_EARLY;
   endtask
 
   task automatic run_drain();
@@ -1454,6 +1568,10 @@ module maracaibo_rc_tb;
     integer waited;
 
     // Identity, reset values and field widths
+    $display("check id_revision: ID must read %h, metal revision %0d", ID_VALUE, ID_VALUE[7:0]);
+    ring_read(REG_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("check id_revision: ID reads %h, metal revision %0d", value, value[7:0]));
     ring_check(REG_WEIGHT0, 32'h1010_1018);
     ring_check(REG_WEIGHT1, 32'h1010_100C);
     ring_check(REG_QUANT, 32'd171);
@@ -1490,6 +1608,25 @@ module maracaibo_rc_tb;
     ring_check(8'h0F, 32'd0);
     ring_check(8'h12, 32'd0);
     ring_check(8'hFF, 32'd0);
+
+    // Every other register beside the revision, with bits 1:0 at 01 and then at 10, and the
+    // unmapped addresses one bit away from ID
+    $display("check register_reads: every register beside ID must read its own value");
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      value = pattern == 0 ? 32'h5A5A_5A59 : 32'hA5A5_A5A6;
+      for (int address = REG_WEIGHT0; address <= REG_GAIN; address++)
+        ring_write(address[7:0], value);
+      ring_check(REG_ID, ID_VALUE);
+      for (int address = REG_WEIGHT0; address <= REG_GAIN; address++)
+        ring_check(address[7:0], value & register_mask(address[7:0]));
+      ring_check(REG_FULLNESS, 32'd0);
+      ring_check(REG_COUNTERS, 32'd0);
+      ring_check(8'h08, 32'd0);
+      ring_check(8'h20, 32'd0);
+      ring_check(8'h40, 32'd0);
+      ring_check(8'h80, 32'd0);
+    end
+    ring_write(REG_GAIN, 32'h0000_0005);
 
     // Packets for other nodes and packets that pass unchanged
     ring_expect(OP_WRITE, 6'd5, REG_GAIN, 32'd1, ring_packet(OP_WRITE, 6'd4, REG_GAIN, 32'd1));
