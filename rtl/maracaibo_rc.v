@@ -130,9 +130,6 @@ module maracaibo_rc (
     .shadow_config   (shadow_config),
     .ring_status     (ring_status),
     .core_status     (core_status),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .config_received (),   // the core uses the active set only
-    /* verilator lint_on PINCONNECTEMPTY */
     .config_valid    (config_valid),
     .frame_start     (frame_start),
     .config_active   (config_active)

@@ -11,7 +11,6 @@ module rc_config_cdc (
   input  [132:0] shadow_config,
   output [63:0]  ring_status,
   input  [63:0]  core_status,
-  output [132:0] config_received,
   output         config_valid,
   input          frame_start,
   output [132:0] config_active
@@ -95,7 +94,6 @@ module rc_config_cdc (
 
   // CONFIGURATION BANKS
   // Each bank is split by register fields to keep about 32 flops on a clock gate.
-  wire [132:0] received;
   wire [132:0] active;
 
   genvar slice;
@@ -148,14 +146,12 @@ module rc_config_cdc (
           active_bits <= received_bits;
       end
 
-      assign received[HIGH:LOW] = received_bits;
-      assign active[HIGH:LOW]   = active_bits;
+      assign active[HIGH:LOW] = active_bits;
     end
   endgenerate
 
   assign region_open = req & ack_sync;
-  assign config_received = received;
-  assign config_active   = active;
+  assign config_active = active;
 
   // STATUS BANKS
   wire [63:0] status_ring;
