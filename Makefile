@@ -12,8 +12,8 @@ OBJECTS = $(FLOW_DIR)/objects
 STAMPS = $(FLOW_DIR)/stamps
 
 # ICG cells are kept for the instantiated clock gates. DFFHQx4 is barred so that every flop maps to DFFHQN,
-# which has an SDFH scan twin.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_*
+# which has an SDFH scan twin. SLVT cells come only from the speed swap.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* *_SL
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -34,9 +34,15 @@ OPENROAD = source $(OBJECTS)/vars.sh && \
 	RESULTS=$(RESULTS) REPORTS=$(REPORTS) THREADS=$(THREADS) \
 	openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# The same at a speed grade's core period, for the views and checks of the grade that the flow was not built at
+OPENROAD_GRADE = source $(OBJECTS)/vars.sh && CORE_PERIOD=$(GRADE_PERIOD) \
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) THREADS=$(THREADS) \
+	openroad -no_init -no_splash -threads $(THREADS) -exit
+
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 
-.PHONY: synth floorplan pdn global_place place check_floorplan check_floorplan_bad early flow_ci image clean_flow
+.PHONY: synth floorplan pdn global_place place check_floorplan check_floorplan_bad check_floorplan_flop_bad early flow_ci \
+  image clean_flow check_spares check_spares_bad spare_density
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs or settings change, so a stage reruns on new
@@ -99,7 +105,7 @@ global_place: $(RESULTS)/3_1_global_place.odb
 $(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.md5
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
-$(STAMPS)/place.md5: $(RESULTS)/3_1_global_place.odb flow/libraries.tcl flow/place.tcl flow/spares.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
+$(STAMPS)/place.md5: $(RESULTS)/3_1_global_place.odb flow/libraries.tcl flow/place.tcl flow/spares.tcl flow/spare_density.txt flow/speed_swap.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
 
 place: $(RESULTS)/3_place.odb
 
@@ -121,17 +127,59 @@ check_floorplan_bad: $(CHECK_DB) $(OBJECTS)/vars.sh
 	grep "^FAIL every tile of logic has a spare group" $(OBJECTS)/spares_removed.log
 	! grep "^FAIL" $(OBJECTS)/spares_removed.log | grep -v "spare group"
 
+# The check must fail on the spare flops, and only on them, once one spare flop's clock pin is cut.
+check_floorplan_flop_bad: $(CHECK_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && BAD_DB=$(OBJECTS)/spares_flop_clock.odb \
+	  openroad -no_init -no_splash -exit -db $(CHECK_DB) tests/cases/spares_flop_clock.tcl \
+	  | tee $(OBJECTS)/spares_flop_clock_cut.log
+	source $(OBJECTS)/vars.sh && ! openroad -no_init -no_splash -exit -db $(OBJECTS)/spares_flop_clock.odb \
+	  scripts/check_floorplan.tcl > $(OBJECTS)/spares_flop_clock.log 2>&1
+	pin=$$(sed -n 's/^Disconnected \([^ ]*\) .*/\1/p' $(OBJECTS)/spares_flop_clock_cut.log) && test -n "$$pin" && \
+	  grep "^FAIL [0-9]* faults in the [0-9]* spare flops" $(OBJECTS)/spares_flop_clock.log | grep -F "$$pin"
+	! grep "^FAIL" $(OBJECTS)/spares_flop_clock.log | grep -v "spare flops"
+
+# SPARE CELLS
+# The spare check runs on the final database. SPARES_DB can point at an earlier stage or at an ECO's database.
+SPARES_DB ?= $(RESULTS)/6_final.odb
+
+check_spares: $(SPARES_DB) $(OBJECTS)/vars.sh
+	@mkdir -p $(REPORTS)
+	source $(OBJECTS)/vars.sh && SPARES_REPORT=$(REPORTS)/spares.rpt \
+	  openroad -no_init -no_splash -exit -db $(SPARES_DB) scripts/check_spares.tcl
+
+# The check must fail on the spare flops, and only on them, once one spare flop's scan enable is tied low.
+check_spares_bad: $(SPARES_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && BAD_DB=$(OBJECTS)/spares_flop_enable.odb \
+	  openroad -no_init -no_splash -exit -db $(SPARES_DB) tests/cases/spares_flop_enable.tcl \
+	  | tee $(OBJECTS)/spares_flop_enable_tie.log
+	source $(OBJECTS)/vars.sh && ! SPARES_REPORT=$(OBJECTS)/spares_flop_enable.rpt \
+	  openroad -no_init -no_splash -exit -db $(OBJECTS)/spares_flop_enable.odb scripts/check_spares.tcl \
+	  > $(OBJECTS)/spares_flop_enable.log 2>&1
+	pin=$$(sed -n 's/^Tied \([^ ]*\) .*/\1/p' $(OBJECTS)/spares_flop_enable_tie.log) && test -n "$$pin" && \
+	  grep "^FAIL [0-9]* spare flops" $(OBJECTS)/spares_flop_enable.log | grep -F "$$pin"
+	! grep "^FAIL" $(OBJECTS)/spares_flop_enable.log | grep -v "spare flops"
+
+# The spare groups follow the final cell density of an earlier run. DENSITY_RUN names that run in the table.
+DENSITY_DB ?= $(RESULTS)/6_final.odb
+
+spare_density: $(DENSITY_DB) $(OBJECTS)/vars.sh
+	test -n "$(DENSITY_RUN)"
+	source $(OBJECTS)/vars.sh && DENSITY_DB=$(DENSITY_DB) DENSITY_RUN=$(DENSITY_RUN) \
+	  DENSITY_TABLE=flow/spare_density.txt openroad -no_init -no_splash -exit scripts/spare_density.tcl
+
 EARLY_OUT ?= $(FLOW_DIR)/early
 
-early: $(RESULTS)/3_place.odb
-	signoff run signoff/maracaibo_rc.toml --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
+early: $(RESULTS)/3_place.odb $(FAST_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG_FAST) --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)_fast
 
 # The CI share of the flow runs through global placement and its legalization, so that the
 # floorplan check sees legal cells.
 flow_ci: $(RESULTS)/3_place.odb $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && openroad -no_init -no_splash -exit -db $< scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory check_floorplan_bad
-	signoff run signoff/maracaibo_rc.toml --early $< --out $(EARLY_OUT)
+	$(MAKE) --no-print-directory check_floorplan_flop_bad
+	$(MAKE) --no-print-directory early
 
 # LAYOUT PICTURE
 IMAGE_DB ?= $(RESULTS)/3_place.odb
@@ -148,11 +196,30 @@ clean_flow:
 	rm -rf $(FLOW_DIR)
 
 # VERIFICATION
+# Both speed grades judge the one layout. The fast grade's design file is the main one with its core period.
 SIGNOFF_CONFIG = signoff/maracaibo_rc.toml
+SIGNOFF_CONFIG_FAST = signoff/maracaibo_rc_fast.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(abspath $(BUILD))/signoff
+FAST_DESIGN = build/fast/design.json
+GRADES = 941 870
+GRADE_DESIGN_941 = design.json
+GRADE_DESIGN_870 = $(FAST_DESIGN)
 
-.PHONY: cases model_test bench gate_probe ci
+# The bench reads its cases from build/eco1/src/tests/cases, the folder of release 1.2's patched copy, so that
+# path is made a link to tests/cases. It is always under the checkout's own build folder.
+BENCH_CASES = build/eco1/src/tests/cases
+
+.PHONY: cases model_test bench gate_probe ci bench_cases
+
+bench_cases:
+	@mkdir -p $(dir $(BENCH_CASES))
+	@test -L $(BENCH_CASES) || ln -s $(CURDIR)/tests/cases $(BENCH_CASES)
+	@test "$$(readlink -f $(BENCH_CASES))" = "$$(readlink -f tests/cases)"
+
+$(FAST_DESIGN): design.json scripts/design_grade.py
+	@mkdir -p $(@D)
+	python3 scripts/design_grade.py design.json 0.870 $@
 
 cases:
 	python3 model/make_cases.py
@@ -160,24 +227,25 @@ cases:
 model_test:
 	python3 -m pytest -q tests/test_model.py
 
-bench:
+bench: bench_cases $(FAST_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG_FAST) --only lock,design,bench --out $(SIGNOFF_DIR)/bench_fast
 
 # The region gates' probe top reaches into the RTL, so it runs beside the sign-off bench, on the RTL only.
-gate_probe:
+gate_probe: bench_cases
 	tb/gate_probe.sh $(abspath $(BUILD))/gate_probe
 
-# CI: the bench with its coverage and mutants, the gate probe, the model's own tests, the mutant proofs, the flow
-# through detailed placement, and ECO 1's patched copy with its model tests and bench
-ci: model_test gate_probe formal
+# CI: the model's own tests, the gate probe, the mutant proofs, the bench of both grades with coverage and mutants
+# once, and the flow at the fast grade through detailed placement with the early sign-off of both grades
+ci: model_test gate_probe formal bench_cases $(FAST_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
+	signoff run $(SIGNOFF_CONFIG_FAST) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_fast
 	$(MAKE) flow_ci
-	$(MAKE) eco1_ci
 
 # SCAN
 $(STAMPS)/scan.md5: $(RESULTS)/3_place.odb flow/libraries.tcl flow/scan_stitch.tcl flow/sink_order.tcl constraints/func.sdc $(OBJECTS)/vars_early.sh
 
-.PHONY: scan scan_sim reset_xcheck clock_report cell_shares hold_buffers
+.PHONY: scan scan_sim reset_xcheck clock_report cell_shares hold_buffers power_ratio
 
 scan: $(RESULTS)/3_scan.odb
 
@@ -187,7 +255,7 @@ $(RESULTS)/3_scan.odb: $(STAMPS)/scan.md5
 $(RESULTS)/3_scan.v $(RESULTS)/3_scan_chains.txt: $(RESULTS)/3_scan.odb
 
 # CLOCK TREE
-$(STAMPS)/cts.md5: $(RESULTS)/3_scan.odb flow/libraries.tcl flow/cts.tcl flow/sink_order.tcl constraints/func.sdc $(OBJECTS)/vars_cts.sh
+$(STAMPS)/cts.md5: $(RESULTS)/3_scan.odb flow/libraries.tcl flow/cts.tcl flow/speed_swap.tcl flow/sink_order.tcl constraints/func.sdc $(OBJECTS)/vars_cts.sh
 
 .PHONY: cts
 
@@ -199,7 +267,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5
 # ROUTING
 $(STAMPS)/grt.md5: $(RESULTS)/4_cts.odb flow/libraries.tcl flow/global_route.tcl constraints/func.sdc $(OBJECTS)/vars_route.sh
 $(STAMPS)/route.md5: $(RESULTS)/5_1_grt.odb flow/libraries.tcl flow/detail_route.tcl $(OBJECTS)/vars_route.sh
-$(STAMPS)/vt.md5: $(RESULTS)/5_2_route.odb flow/libraries.tcl flow/extract.tcl flow/leakage_recovery.tcl constraints/func.sdc \
+$(STAMPS)/vt.md5: $(RESULTS)/5_2_route.odb flow/libraries.tcl flow/extract.tcl flow/leakage_recovery.tcl flow/speed_swap.tcl constraints/func.sdc \
   $(OBJECTS)/vars_final.sh
 $(STAMPS)/eco.md5: $(RESULTS)/5_3_vt.odb flow/libraries.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
 $(STAMPS)/final.md5: $(RESULTS)/5_4_eco.odb flow/libraries.tcl flow/final.tcl constraints/func.sdc $(OBJECTS)/vars_final.sh
@@ -243,24 +311,26 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.md5
 	$(ORFS) do-gds
 
 # SIGN-OFF
-# The whole sign-off, in both modes, on the final database, then the project's own checks. Each own check keeps
-# going after a miss, so that one report shows every miss.
+# The whole sign-off of both speed grades, in both modes, on the final database, then the project's own checks.
+# Each keeps going after a miss, so that one report shows every miss.
 SIGNOFF_OUT = $(SIGNOFF_DIR)/maracaibo_rc
+SIGNOFF_OUT_FAST = $(SIGNOFF_DIR)/maracaibo_rc_fast
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff_run own_checks
+.PHONY: signoff signoff_run signoff_run_fast own_checks
 
-# Release 1.1 is the base, and metal ECO 1 on its final database is the released part. Both are signed off, each
-# with its own checks.
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 	@status=0; $(MAKE) --no-print-directory signoff_run || status=1; \
-	  $(MAKE) --no-print-directory own_checks || status=1; \
-	  $(MAKE) --no-print-directory eco1_signoff || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff_run_fast || status=1; \
+	  $(MAKE) --no-print-directory own_checks || status=1; exit $$status
 
-signoff_run: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v
+signoff_run: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v bench_cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+signoff_run_fast: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v bench_cases $(FAST_DESIGN)
+	signoff run $(SIGNOFF_CONFIG_FAST) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_FAST)
 
 # OWN CHECKS
 # Each is phony, so that a failing check keeps its report. SCAN_NETLIST and XCHECK_NETLIST can point at an earlier
@@ -279,9 +349,13 @@ reset_xcheck: $(XCHECK_NETLIST) $(OBJECTS)/vars.sh
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef
 
-clock_report: $(CLOCK_DB) $(OBJECTS)/vars.sh
-	source $(OBJECTS)/vars.sh && $(CLOCK_SPEF) CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(REPORTS)/clock.rpt \
-	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
+# The clock report reads the constraints, whose gate enables and port budgets follow the core period, so it runs at
+# both grades.
+clock_report: $(addprefix clock_report_,$(GRADES))
+
+clock_report_%: $(CLOCK_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && export CORE_PERIOD=$* && $(CLOCK_SPEF) CLOCK_DB=$(CLOCK_DB) \
+	  CLOCK_REPORT=$(REPORTS)/clock_$*.rpt openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 cell_shares: $(CLOCK_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && SHARES_DB=$(CLOCK_DB) SHARES_REPORT=$(REPORTS)/cell_shares.rpt \
@@ -303,17 +377,20 @@ hold_endpoints: $(HOLD_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && HOLD_DB=$(HOLD_DB) HOLD_PARASITICS=$(HOLD_PARASITICS) \
 	  HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/hold_endpoints.tcl
 
-.PHONY: power_ratio
-
 POWER_NETLIST ?= $(RESULTS)/6_final.v
 POWER_SPEF ?= $(RESULTS)/6_final.spef
 
-power_ratio: $(POWER_NETLIST) $(POWER_SPEF) $(OBJECTS)/vars.sh
-	source $(OBJECTS)/vars.sh && python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
-	  --sdc constraints/func.sdc --work $(FLOW_DIR)/power_ratio --report $(REPORTS)/power_ratio.rpt
+# Full load is lower at 941 ps, so idle binds there. Each grade runs its own bench period against its own SDC.
+power_ratio: $(addprefix power_ratio_,$(GRADES))
+
+power_ratio_%: $(POWER_NETLIST) $(POWER_SPEF) $(OBJECTS)/vars.sh $(FAST_DESIGN)
+	source $(OBJECTS)/vars.sh && export CORE_PERIOD=$* && python3 scripts/power_ratio.py \
+	  --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --sdc constraints/func.sdc --design $(GRADE_DESIGN_$*) \
+	  --work $(FLOW_DIR)/power_ratio_$* --report $(REPORTS)/power_ratio_$*.rpt
 
 # Every own check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS = scan_sim reset_xcheck clock_report cell_shares power_ratio
+OWN_CHECKS = scan_sim reset_xcheck $(addprefix clock_report_,$(GRADES)) cell_shares $(addprefix power_ratio_,$(GRADES)) \
+  check_spares check_spares_bad
 
 own_checks: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -329,7 +406,3 @@ formal:
 
 # HAND-OFF
 include flow/handoff.mk
-
-# METAL ECO 1
-include eco/eco1.mk
-include eco/checks.mk

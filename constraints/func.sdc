@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk -period 941 [get_ports clk]
+# The speed grade sets the core period: 941 ps, or 870 ps for the fast grade. Port budgets are shares of it.
+set period $::env(CORE_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -33,24 +35,24 @@ set ring [at_mean_arrival ring_clk]
 
 # Coefficient stream, west edge
 set coef_inputs [get_ports {s_coef_tvalid s_coef_tdata[*] s_coef_tuser[*] s_coef_tlast}]
-set_input_delay {*}$core -max 376 $coef_inputs
+set_input_delay {*}$core -max [expr {0.40 * $period}] $coef_inputs
 set_input_delay {*}$core -min 0 $coef_inputs
-set_output_delay {*}$core -max 376 [get_ports s_coef_tready]
+set_output_delay {*}$core -max [expr {0.40 * $period}] [get_ports s_coef_tready]
 set_output_delay {*}$core -min 0 [get_ports s_coef_tready]
 
 # Frame commands, west edge
 set cmd_inputs [get_ports {s_cmd_valid s_cmd_data[*]}]
-set_input_delay {*}$core -max 470 $cmd_inputs
+set_input_delay {*}$core -max [expr {0.50 * $period}] $cmd_inputs
 set_input_delay {*}$core -min 0 $cmd_inputs
-set_output_delay {*}$core -max 470 [get_ports s_cmd_ready]
+set_output_delay {*}$core -max [expr {0.50 * $period}] [get_ports s_cmd_ready]
 set_output_delay {*}$core -min 0 [get_ports s_cmd_ready]
 
 # Entropy-coder links, east edge
 set coder_inputs [get_ports {s_bits_valid s_bits_data[*] m_dec_ready}]
 set coder_outputs [get_ports {s_bits_ready m_dec_valid m_dec_data[*]}]
-set_input_delay {*}$core -max 424 $coder_inputs
+set_input_delay {*}$core -max [expr {0.451 * $period}] $coder_inputs
 set_input_delay {*}$core -min 0 $coder_inputs
-set_output_delay {*}$core -max 424 $coder_outputs
+set_output_delay {*}$core -max [expr {0.451 * $period}] $coder_outputs
 set_output_delay {*}$core -min 0 $coder_outputs
 
 # Register ring, north edge
@@ -64,9 +66,9 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Scan ports, south edge (chains 0 to 2 on clk, chain 3 on ring_clk)
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$core -max 376.4 $core_scan_inputs
+set_input_delay {*}$core -max [expr {0.40 * $period}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 376.4 $core_scan_outputs
+set_output_delay {*}$core -max [expr {0.40 * $period}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
@@ -76,14 +78,14 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
 # RESETS
 # Both resets assert asynchronously at the pin and are released by their own synchronizers. Bound the pin to the
 # synchronizer within one core period and drop the hold check, because release is retimed inside the block.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # Only the configuration handshake crosses, with synchronized request and acknowledge and held data. Bound each
 # direction to one core period so the held data settles before the synchronized strobe, and drop hold because the
 # clocks are asynchronous.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -60,15 +60,16 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[3]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
 
 # RESETS
+set period $::env(CORE_PERIOD)
 # Both resets assert asynchronously at the pin and are released by their own synchronizers. Bound the pin to the
 # synchronizer within one core period and drop the hold check, because release is retimed inside the block.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # Chains never mix clocks, so shift crosses only at the configuration handshake, as in functional mode. Bound each
 # direction to one core period and drop hold because the clocks are asynchronous.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -418,3 +418,82 @@ change was to be made were found, and the plan was changed for each.
      - ECO run record: endpoint comparison, insertion and skew before and after, nets rerouted
        against nets touched (r16, r17). In r16, 11 clock root nets that the ECO did not touch
        were reshaped, and insertion moved by 0.1 ps at most.
+
+Review of release 2.0
+=====================
+
+Release 2.0 is a new base with the function of release 1.2, laid out once and signed off at two
+speed grades. Its plan was read against the requirements, with the released design as facts. The
+port shares at 870 ps and at 833 ps, the SRAM power scaled by the clock, the derated SRAM read
+path, the outstanding table at 4K120, the wait at the crossing, IR drop and the room in the
+outline came out sound. The other cases were worked at 833 ps, the first plan's fast period, and
+R2-4 moved the fast grade to 870 ps. Five faults were shown, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Retiming was allowed 15 more cycles, from the bench's worst latency of 155 cycles (r17).
+       The worst case of the latency table is 163 cycles (136 unread beats, the reader's
+       start, statistics and choice), and no bench row reaches it. A base with 15 added cycles
+       passes the bench at 170 and still takes 178 cycles on a row whose final Cr block meets an
+       idle reader.
+     - high
+     - At most 7 added cycles, the margin of the latency table, and each one is entered in that
+       table.
+     - A directed run of the 136-beat case with an idle reader on the probe top
+       (``make gate_probe``), which prints its worst latency.
+   * - R2-2
+     - The reader's hold-off of 15 in a 4-bit counter gives 16 edges for the 14 stages from the
+       pair register to the hold register, and the lane stages' valid bits do not open the lanes
+       region. With three lane stages added, the region closes with a row in flight. In a frame's
+       last row nothing opens it again, and the block hangs until a reset.
+     - high
+     - A retimed spine or lane changes the hold-off, the counter width, the drain threshold and
+       the latency table with it. No lane or spine stage has been added so far, so the hold-off
+       stays at 15 in a 4-bit counter.
+     - The probe top's lanes item aimed at the region's closing edge at the final depth
+       (``make gate_probe``). The bench runs that end frames, where a row left in the lanes stops
+       the next frame.
+   * - R2-3
+     - One layout serves both grades, so leakage is the same at both, and full load is lower at
+       941 ps. Idle power is then the larger share of full load at 941 ps, so the idle limit binds
+       there and not at the fast grade. With the leakage swap undone on the critical cones and
+       10% of the cells SLVT, at six times the leakage of LVT, idle reads about 15.5% of full
+       load at 941 ps and 14.4% at 833 ps.
+     - high
+     - SLVT is budgeted against the 941 ps grade from the trial database's own leakage, and the
+       idle check at 941 ps runs before SLVT is committed. The idle and 4K30 ratios are checked
+       at both grades.
+     - Own power-ratio checks at both grades on the final database. The trial run's record with
+       its leakage and SLVT count.
+   * - R2-4
+     - The interface fixes the controller's cycles exactly (``F`` at t + 3, the history word at
+       t + 19), so its paths cannot take a register. At 833 ps the ratio multiplier, +20.8 ps on
+       LVT at 941 ps, must become about 97 ps faster, twice the 5% threshold for retiming. The
+       path from the count pin to the control region's enable opens the region in the same cycle
+       and loses 60 ps as well.
+     - medium
+     - The fast grade is 870 ps, where the multiplier needs about 60 ps. The controller is
+       rebalanced inside its phases, the count pin's path is shortened in logic, and SLVT goes to
+       these cones first.
+     - The trial run's record at 870 ps with the worst paths by unit. ``signoff`` ``slack`` at
+       both grades.
+   * - R2-5
+     - A spare flop on a region clock breaks the flow's own rules. A dont_touch flop stops the
+       tree builder, a plain flop fails the scan-readiness check in CI, and a flop on no chain
+       breaks full scan once an ECO uses it. The groups must be on the clock before the tree but
+       are sized by a density that includes the buffers added later, and a group beside the ring
+       node would get a ``clk`` flop that cannot serve a ``ring_clk`` register.
+     - medium
+     - Spare flops are ``SDFH`` cells on chains of their own clock with SE on ``scan_en``,
+       clocked before the tree and made dont_touch after it. Groups beside the ring node get
+       ``ring_clk`` flops, and every group is sized from the final database of the previous run.
+     - The floorplan and spare check with its bad-input run. Scan shift through every chain.
+       ``signoff`` ``constrained`` clean.

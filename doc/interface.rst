@@ -369,21 +369,36 @@ at the head of the table and every later count is dropped. The input then stalls
 once all 32 entries are in use, until a core reset.
 
 ``s_bits_ready`` is a register. After a count is transferred in cycle t it is low from t + 1 and
-rises again as follows.
+is high again in the cycle below, which is the first cycle in which the next count can be
+transferred. A booked count removes its entry from the table. If later decisions are still
+outstanding, the port also waits until the corrected estimate of the new oldest entry has been
+worked out again on the controller's multiplier (maracaibo-rc specification, Decision), which
+ends in cycle t + 6. A decision counts as outstanding here if it was transferred before cycle t.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 30 30
 
    * - Count
-     - Next transfer at the earliest
+     - No later decision outstanding
+     - Later decisions outstanding
    * - Dropped
+     - t + 2
      - t + 2
    * - Booked, entry excluded from the history
      - t + 3
+     - t + 7
    * - Booked, estimate 0 or ratio saturated
      - t + 4
+     - t + 7
    * - Booked, ratio divided
      - t + 20
+     - t + 20
+
+The multiplier is not free for that work in the ``ceil(LANES / 2)`` cycles after the controller
+takes a row's lane sums. When those cycles cover cycle t + 3, the t + 7 entries move to
+``ceil(LANES / 2) + 5`` cycles after the take. With four lanes this is t + 8 for sums taken in
+cycle t + 1 and t + 9 for sums taken in cycle t + 2.
 
 A booked count changes ``F`` at the end of cycle t + 3. Its history word and written-row count
 change at the end of cycle t + 19 for a divided ratio, or t + 3 for a zero estimate or a

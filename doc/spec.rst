@@ -23,7 +23,10 @@ that order, from the CTU buffers in the west through the lanes to the controller
 Release 1.1 is the base design, metal revision 1. Release 1.2 is metal ECO 1 on the base layers
 of 1.1, metal revision 2, made with the spare cells and signal wiring alone. It changes two
 functions: a floor on the history ratio (see Count booking) and the value of the ``ID`` register.
-Everything else in this document holds for both releases.
+Release 2.0 is a new base with exactly the function of release 1.2, whose ratio floor and ``ID``
+of 0x52430002 are now in the RTL itself. It is laid out once at 870 ps and signed off from that
+layout at two speed grades (see Speed grades). Everything else in this document holds for every
+release.
 
 Units
 =====
@@ -522,6 +525,11 @@ is opened by the lanes' row end in the same cycle, so it adds no cycle.
    * - Margin to the specification's 170
      - 7
 
+Release 2.0 adds no cycle to this path so far. A cycle that retiming adds must be entered in the
+table above, and the margin allows at most 7. No bench row reaches the 136-beat case with an idle
+reader, so that case gets a directed run on the probe top (``make gate_probe``), which prints its
+worst latency.
+
 The testbench reports the worst latency among rows whose decision saw ``m_dec_ready`` high from
 the row's last beat to the handshake.
 
@@ -573,7 +581,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - Port at the northwest corner of the north edge
-     - 941 ps in ``func``, 10 ns in ``shift``
+     - 941 ps or 870 ps in ``func`` (see Speed grades), 10 ns in ``shift``
      - Everything except the ring node
    * - ``ring_clk``
      - Port on the north edge
@@ -588,6 +596,64 @@ corner, in both modes. Hold inside an ASAP7 block has read 4 to 6 ps worse in fl
 than in the block alone, from the chip's clock-pin slew and the parasitics at the block's edge, so
 the 10 ps stays with the chip. The same margin on setup leaves room for the hold buffers of a later
 metal-only ECO.
+
+Speed grades
+------------
+
+From release 2.0 the block is sold in two speed grades. The layout is built once, at 870 ps, and
+each grade signs it off as a level of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - ``clk`` in ``func``
+     - Limits
+   * - ``maracaibo_rc``
+     - 1.0625 GHz
+     - 941 ps
+     - The specification's
+   * - ``maracaibo_rc_fast``
+     - 1.15 GHz
+     - 870 ps
+     - The specification's, with the core period, port budgets and SRAM power at 870 ps
+
+The neighbours of the block are closed at the same grade, so each port budget of the core clock
+keeps its share of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - At 941 ps
+     - At 870 ps
+   * - Coefficients (``s_coef_*``), west edge
+     - 40%
+     - 376 ps
+     - 348 ps
+   * - Frame command (``s_cmd_*``), west edge
+     - 50%
+     - 470 ps
+     - 435 ps
+   * - Entropy-coder links (``s_bits_*``, ``m_dec_*``), east edge
+     - 45.1%
+     - 424 ps
+     - 392 ps
+   * - Scan ports in ``func``
+     - 40%
+     - 376 ps
+     - 348 ps
+
+The ring's 5 ns budget and the 10 ns clock of scan shift do not change. Neither do the
+uncertainties, OCV, the 10 ps setup and hold goals, the insertion and skew limits of the clock
+tree, the 170-cycle decision latency, the throughput or the outline.
+
+One SDC per mode serves both grades. It reads the core period in ps from the environment variable
+``CORE_PERIOD`` and derives from it every port budget of the core clock, as a share of the
+period, and the one-period bound on the reset inputs and the crossings. At 941 ps the shares give
+376.4, 470.5 and 424.4 ps, a fraction of a picosecond tighter than the specification's figures.
 
 Resets
 ------
@@ -1129,8 +1195,9 @@ Grid and IR drop
 
 There is one VDD and one VSS. Signals route on M1 to M7. Power straps on M8 and M9 connect to the
 M1 and M2 rails through via ladders, and a macro grid covers each SRAM's M4 pins. Static IR drop
-must stay within 3% per rail, 18.9 mV at 0.63 V, with 2.5 mW drawn by every SRAM at once (15 mW
-for the six).
+must stay within 3% per rail, 18.9 mV at 0.63 V, with every SRAM drawing its power at once. An
+SRAM draws 2.5 mW at 941 ps (15 mW for the six) and, scaled by the clock, 2.71 mW at 870 ps
+(16.3 mW for the six).
 
 Power targets and Vt
 --------------------
@@ -1158,6 +1225,18 @@ more than the whole idle budget below, so the 32% is the customer's cap and not 
 first full pass leaked 0.48 mW with no SLVT cell, and the idle budget leaves about 0.7 mW for
 leakage, which allows SLVT on no more than about a tenth of the cells. At TT the same design
 would appear to pass, since leakage at SS is about seven times that at TT.
+
+The two speed grades share one layout and so one leakage, while full load is lower at 941 ps.
+Idle power is therefore the larger share of full load at 941 ps, so SLVT is budgeted against
+that grade, from the trial database's own leakage, and the idle check at 941 ps is run before any
+SLVT is committed. The own SLVT check holds the 32% limit,
+but idle power at 941 ps, at most 15% of full load, is the real bound. SLVT goes first to the
+controller's multiplier and choice cones and to the count pin's path, which cannot take a
+register. The idle and 4K30 ratios are checked at both grades. The 4K30 run is defined in cycles
+at 1.0625 GHz, so at 1.15 GHz it offers 8% more coefficients a second than 4K30, which is
+pessimistic.
+
+The trial run's figures are given in its run record.
 
 Budgets from the first full pass
 --------------------------------

@@ -4,11 +4,14 @@ export PLATFORM = asap7
 export RTL_DIR ?= rtl
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 export SDC_FILE = constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 941
+# One layout serves both speed grades, so it is built at the fast grade's period. The constraints read it.
+export CORE_PERIOD = 870
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
 
 # LIBRARIES
-# LVT comes first, so flops and clock buffers are LVT.
-export ASAP7_USE_VT = LVT RVT
+# LVT comes first, so flops and clock buffers are LVT. SLVT is barred from synthesis and repair, and the flow's speed
+# swap gives it only to cells on paths that need it.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CORNER = WC

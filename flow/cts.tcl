@@ -8,7 +8,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
 # Scan enable is free here so that shift links get hold repair, but its setup is a shift-mode matter (10 ns), not
-# a 941 ps one. This stays in the flow's session and is not part of the constraints.
+# a core period one. This stays in the flow's session and is not part of the constraints.
 set_false_path -setup -from [get_ports scan_en]
 
 set block [ord::get_db_block]
@@ -606,6 +606,8 @@ report_clock_latency -include_internal_latency
 # delay here and not in an ECO.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
+source flow/speed_swap.tcl
+speed_swap $::env(CTS_SPEED_SWAP_SLACK) $::env(SLVT_BUDGET) $::env(SPEED_SWAP_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
   -verbose
 

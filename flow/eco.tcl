@@ -122,9 +122,15 @@ for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES) && [llength $misses] > 0} {in
     }
     lassign [[$iterm getInst] getLocation] x y
     set index [llength $added]
+
+    # A spare flop is dont_touch, and insert_buffer refuses its pins (RSZ-3017), so the mark is lifted around the
+    # insertion only.
+    set held [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
     insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    [$iterm getInst] setDoNotTouch $held
     lappend added $index
     incr inserted
   }

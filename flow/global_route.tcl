@@ -33,11 +33,26 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
+
+# No speed swap here: replace_cell on global-route parasitics leaves them inconsistent for the hold repair
+# (EST-0104), even after an incremental route. The routed database gets its swap on extracted parasitics.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
   -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
+
+# SPARE FLOPS
+# The spare flops are made dont_touch only after the last repair. The tree builder stops on a dont_touch sink
+# (ODB-0370), and hold repair skips the pins of a dont_touch cell, such as their scan inputs.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spare flops made dont_touch: $spare_flops"
 
 # FILL
 # Fillers and decaps go in before detailed routing, so the router sees their shapes.

@@ -8,11 +8,15 @@ HANDOFF_NAME = maracaibo_rc
 HANDOFF_CORNER_ss = slow
 HANDOFF_CORNER_ff = fast
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(HANDOFF_NAME), .gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+# Both speed grades share every view but the constraints, which carry each grade's core period.
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(HANDOFF_NAME), .gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc \
+  _fast_func.sdc _fast_shift.sdc)
 
-.PHONY: handoff handoff_check_ss handoff_check_ff handoff_check_lef handoff_check_bad pin_table
+.PHONY: handoff handoff_check_ss handoff_check_ff handoff_check_fast_ss handoff_check_fast_ff handoff_check_lef \
+  handoff_check_bad pin_table
 
-handoff: handoff_check_ss handoff_check_ff handoff_check_lef handoff_check_bad
+handoff: handoff_check_ss handoff_check_ff handoff_check_fast_ss handoff_check_fast_ff handoff_check_lef \
+  handoff_check_bad
 	@echo "Hand-off views in $(HANDOFF)"
 
 $(HANDOFF)/$(HANDOFF_NAME).gds: $(HANDOFF_FROM)/6_final.gds
@@ -33,12 +37,22 @@ $(HANDOFF)/$(HANDOFF_NAME).lef: $(HANDOFF_FROM)/6_final.odb flow/handoff_lef.tcl
 	export HANDOFF_DB=$< HANDOFF_LEF=$@ && \
 	  $(OPENROAD) flow/handoff_lef.tcl 2>&1 | tee $(LOGS)/handoff_lef.log
 
-# The SDC of each mode is read on the final database at both corners, so that every reference pin can be named.
+$(HANDOFF)/$(HANDOFF_NAME)_fast_%.sdc: GRADE_PERIOD = 870
+$(HANDOFF)/$(HANDOFF_NAME)_%.sdc: GRADE_PERIOD = 941
+
+# The SDC of each mode and grade is read on the final database at both corners, so that every reference pin can be
+# named.
+$(HANDOFF)/$(HANDOFF_NAME)_fast_%.sdc: constraints/%.sdc $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef \
+  flow/handoff_sdc.tcl flow/libraries.tcl $(OBJECTS)/vars.sh
+	@mkdir -p $(@D) $(LOGS)
+	export HANDOFF_DB=$(HANDOFF_FROM)/6_final.odb HANDOFF_SPEF=$(HANDOFF_FROM)/6_final.spef HANDOFF_MODE=$* \
+	  HANDOFF_SDC=$@ && $(OPENROAD_GRADE) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_fast_$*.log
+
 $(HANDOFF)/$(HANDOFF_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef \
   flow/handoff_sdc.tcl flow/libraries.tcl $(OBJECTS)/vars.sh
 	@mkdir -p $(@D) $(LOGS)
 	export HANDOFF_DB=$(HANDOFF_FROM)/6_final.odb HANDOFF_SPEF=$(HANDOFF_FROM)/6_final.spef HANDOFF_MODE=$* \
-	  HANDOFF_SDC=$@ && $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
+	  HANDOFF_SDC=$@ && $(OPENROAD_GRADE) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
 
 $(HANDOFF)/$(HANDOFF_NAME)_%.lib: $(HANDOFF)/$(HANDOFF_NAME).v $(HANDOFF)/$(HANDOFF_NAME)_%.spef \
   $(HANDOFF)/$(HANDOFF_NAME)_func.sdc flow/handoff_liberty.tcl $(OBJECTS)/vars.sh
@@ -48,16 +62,20 @@ $(HANDOFF)/$(HANDOFF_NAME)_%.lib: $(HANDOFF)/$(HANDOFF_NAME).v $(HANDOFF)/$(HAND
 	  $(OPENROAD) flow/handoff_liberty.tcl 2>&1 | tee $(LOGS)/handoff_liberty_$*.log
 
 # LOAD CHECKS
-# Each view is read once by the tool that would use it, and a failed load fails the hand-off. The SS session reads
-# the func constraints and the FF session the shift constraints, so that both files are read.
+# Each view is read once by the tool that would use it, and a failed load fails the hand-off. At each grade the SS
+# session reads the func constraints and the FF session the shift constraints, so that every file is read.
 HANDOFF_CHECK_MODE_ss = func
 HANDOFF_CHECK_MODE_ff = shift
+HANDOFF_CHECK_MODE_fast_ss = fast_func
+HANDOFF_CHECK_MODE_fast_ff = fast_shift
 
-handoff_check_ss handoff_check_ff: handoff_check_%: $(HANDOFF_VIEWS) flow/handoff_check_timing.tcl
-	export HANDOFF_CORNER=$(HANDOFF_CORNER_$*) HANDOFF_LIBRARY=$(HANDOFF_NAME)_$* \
-	  HANDOFF_LIBERTY=$(HANDOFF)/$(HANDOFF_NAME)_$*.lib HANDOFF_NETLIST=$(HANDOFF)/$(HANDOFF_NAME).v \
-	  HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_NAME)_$*.spef HANDOFF_SDC=$(HANDOFF)/$(HANDOFF_NAME)_$(HANDOFF_CHECK_MODE_$*).sdc \
-	  HANDOFF_PORTS=$(OBJECTS)/handoff_ports_$*.txt && \
+handoff_check_ss handoff_check_ff handoff_check_fast_ss handoff_check_fast_ff: handoff_check_%: $(HANDOFF_VIEWS) \
+  flow/handoff_check_timing.tcl
+	export HANDOFF_CORNER=$(HANDOFF_CORNER_$(lastword $(subst _, ,$*))) \
+	  HANDOFF_LIBRARY=$(HANDOFF_NAME)_$(lastword $(subst _, ,$*)) \
+	  HANDOFF_LIBERTY=$(HANDOFF)/$(HANDOFF_NAME)_$(lastword $(subst _, ,$*)).lib \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(HANDOFF_NAME).v HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_NAME)_$(lastword $(subst _, ,$*)).spef \
+	  HANDOFF_SDC=$(HANDOFF)/$(HANDOFF_NAME)_$(HANDOFF_CHECK_MODE_$*).sdc HANDOFF_PORTS=$(OBJECTS)/handoff_ports_$*.txt && \
 	  $(OPENROAD) flow/handoff_check_timing.tcl 2>&1 | tee $(LOGS)/handoff_check_$*.log
 
 handoff_check_lef: handoff_check_ss $(HANDOFF)/$(HANDOFF_NAME).lef flow/handoff_check_lef.tcl

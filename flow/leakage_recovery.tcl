@@ -33,6 +33,13 @@ proc corner_report {when} {
 }
 
 set leakage_before [corner_report before]
+
+# SPEED SWAP
+# Paths still under the margin on extracted parasitics take SLVT first, so that the floors below start from met
+# timing where the budget allows.
+source flow/speed_swap.tcl
+speed_swap $::env(ECO_VT_SETUP_MARGIN) $::env(SLVT_BUDGET) $::env(SPEED_SWAP_PASSES)
+
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 
@@ -55,9 +62,10 @@ proc failing_paths {delay floor} {
 }
 
 # CANDIDATES
-# Every LVT cell with an RVT twin, except the clock tree (any cell whose output carries a clock) and the
-# synchronizer stages, which keep LVT because a slower flop resolves metastability more slowly. A cell whose output
-# slew is already above ECO_VT_SLEW keeps LVT too, because its RVT twin drove some nets past the slew limit.
+# Every SLVT cell with an LVT twin and every LVT cell with an RVT twin, except the clock tree (any cell whose output
+# carries a clock) and the synchronizer stages, which keep LVT because a slower flop resolves metastability more
+# slowly. A cell whose output slew is already above ECO_VT_SLEW keeps its Vt too, because RVT twins drove some nets
+# past the slew limit.
 proc instance_slack {inst} {
   set slack 1e9
   foreach pin [get_pins -of_objects $inst] {
@@ -72,10 +80,13 @@ proc instance_slack {inst} {
 set candidates {}
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
-  if {![string match *_L $master]} {
+  if {[string match *_SL $master]} {
+    set twin [string range $master 0 end-2]L
+  } elseif {[string match *_L $master]} {
+    set twin [string range $master 0 end-1]R
+  } else {
     continue
   }
-  set twin [string range $master 0 end-1]R
   if {[get_lib_cells -quiet */$twin] eq ""} {
     continue
   }
@@ -102,7 +113,8 @@ foreach inst [get_cells *] {
 }
 set candidates [lsort -real -decreasing -index 4 $candidates]
 set candidate_count [llength $candidates]
-puts "Vt swap: $candidate_count LVT cells outside the clock tree, with an output slew up to $::env(ECO_VT_SLEW) ps, have an RVT twin"
+puts "Vt swap: $candidate_count SLVT and LVT cells outside the clock tree, with an output slew up to $::env(ECO_VT_SLEW) ps,\
+  have a twin of the next higher Vt"
 
 # SWAP AND UNDO
 # Swapped cells by database name, each with its instance and both masters.
@@ -256,7 +268,7 @@ for {set first 0} {$first < $candidate_count} {incr first $chunk_size} {
 }
 
 # RESULT
-puts "Vt swap: [dict size $swapped] of $candidate_count cells to RVT, $undo_count swaps undone in $pass_count passes"
+puts "Vt swap: [dict size $swapped] of $candidate_count cells to a higher Vt, $undo_count swaps undone in $pass_count passes"
 puts [format "Vt swap: floors %.1f ps for setup and %.1f ps for hold" $setup_floor $hold_floor]
 set leakage_after [corner_report after]
 puts [format "Vt swap: standard-cell leakage at SS %.4f -> %.4f mW (%.1f%% less)" $leakage_before $leakage_after \

@@ -22,6 +22,11 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
 
+# SPEED SWAP
+# The target leaves room for what scan stitching and the clock tree take from the worst paths.
+source flow/speed_swap.tcl
+speed_swap $::env(SPEED_SWAP_SLACK_PLACE) $::env(SLVT_BUDGET) $::env(SPEED_SWAP_PASSES)
+
 source flow/spares.tcl
 
 # LANE REGIONS

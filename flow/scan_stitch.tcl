@@ -166,8 +166,13 @@ dict for {name clock} $flops {
 # GATE GROUPS
 # A gate's registers are read from its output net in the same order as the clock-tree stage reads them, and are
 # chained in the order of the shared bisection, so that every clone group of that stage is one run of a chain and
-# only the hops from one group to the next join two leaves.
+# only the hops from one group to the next join two leaves. Spare flops hang one a group on a region's clock net and
+# are chained like ungated registers, each where it adds the least wire, or its region's run would cross the die.
 source flow/sink_order.tcl
+
+proc is_spare {name} {
+  return [regexp {^spare_[0-9]+_flop$} $name]
+}
 
 set groups {}
 set gated {}
@@ -181,7 +186,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       lappend sinks $iterm
       set name [[$iterm getInst] getName]
-      if {[dict exists $flops $name] && ![dict exists $second_stage $name]} {
+      if {[dict exists $flops $name] && ![dict exists $second_stage $name] && ![is_spare $name]} {
         lappend members $name
       }
     }
@@ -399,7 +404,7 @@ proc gate_runs {gates entry finish} {
     set run {}
     foreach iterm [gate_path $sinks $entry $target] {
       set name [[$iterm getInst] getName]
-      if {[dict exists $flops $name] && ![dict exists $second_stage $name]} {
+      if {[dict exists $flops $name] && ![dict exists $second_stage $name] && ![is_spare $name]} {
         lappend run $name
       }
     }
@@ -524,13 +529,17 @@ lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_name buffer_input buffer_output
 set buffer_master [$db findMaster $buffer_name]
 set old_ties {}
 
+# A spare flop's scan input leaves its group's tie net, which is dont_touch for as long as the pin is taken off.
 proc connect_scan_input {inst net} {
   global old_ties
   set pin [$inst findITerm SI]
   set old [$pin getNet]
   if {$old ne "NULL"} {
     dict set old_ties [$old getName] 1
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $pin disconnect
+    $old setDoNotTouch $kept
   }
   $pin connect $net
 }
@@ -572,7 +581,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
   foreach name [lindex $chains $chain] {
     set inst [$block findInst $name]
     connect_scan_input $inst $previous
-    set previous [[$inst findITerm QN] getNet]
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block ${name}_scan]
+    }
+    set previous [$output getNet]
   }
   [[port_buffer scan_out_buffer_$chain $out_net] findITerm $buffer_input] connect $previous
 }

@@ -13,12 +13,21 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
 export PLACE_REPAIR_ITERATIONS = 1000
 
+# SLVT
+# The budget holds idle power at 941 ps under its limit (specification, Vt budget). Each stage's target is the
+# setup goal of 10 ps plus what the later stages took from the worst paths in the trial at 870 ps. The routed
+# database's swap aims at ECO_VT_SETUP_MARGIN.
+export SLVT_BUDGET = 4000
+export SPEED_SWAP_PASSES = 10
+export SPEED_SWAP_SLACK_PLACE = 60
+export CTS_SPEED_SWAP_SLACK = 30
+
 # Spare cells, in RVT for their leakage
 export SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
   OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
 export SPARE_TIE_PIN = L
-export SPARE_GROUPS = 90
+export SPARE_GROUPS = 80
 export SPARE_BIN = 20
 
 # Lane stripes

@@ -37,6 +37,7 @@ set spare_tile 10.0
 set spare_tile_cells 20
 set spare_reach 20.0
 set spare_density_ratio 2.0
+set spare_flop_master SDFH*
 
 # SETTINGS
 lassign $target_core core_x0 core_y0 core_x1 core_y1
@@ -450,15 +451,15 @@ result [expr {[llength $floating] == 0}] \
 puts "NOTE $asynchronous reset synchronizer flops stay outside scan"
 
 # SPARE CELLS
-# Spare groups must hold their whole mix with every input on the group's tie net and every output open, and they
-# must be spread with the logic: no tile of logic farther than the reach from a group, and no bin with many more
+# Spare groups must hold their whole mix with every gate input on the group's tie net and every gate output open, and
+# they must be spread with the logic: no tile of logic farther than the reach from a group, and no bin with many more
 # cells for each of its groups than the block has on average.
 set spare_groups [dict create]
 set spare_count 0
 set logic_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^spare_([0-9]+)_(tie|[0-9]+)$} $name -> group member]} {
+  if {[regexp {^spare_([0-9]+)_(tie|flop|[0-9]+)$} $name -> group member]} {
     dict lappend spare_groups $group $inst
     incr spare_count
   } elseif {[[$inst getMaster] getType] eq "CORE"} {
@@ -473,17 +474,22 @@ result [expr {$share >= $spare_share_min && $share <= $spare_share_max}] \
 set mix [lsort $::env(SPARE_CELLS)]
 set faults {}
 set places {}
+set spare_flops [dict create]
 dict for {group insts} $spare_groups {
   set masters {}
   set tie NULL
+  set flop NULL
   foreach inst $insts {
     if {[string match *_tie [$inst getName]]} {
       set tie $inst
+    } elseif {[string match *_flop [$inst getName]]} {
+      set flop $inst
     } else {
       lappend masters [[$inst getMaster] getName]
     }
   }
-  if {$tie eq "NULL" || [[$tie getMaster] getName] ne $::env(SPARE_TIE) || [lsort $masters] ne $mix} {
+  if {$tie eq "NULL" || [[$tie getMaster] getName] ne $::env(SPARE_TIE) || [lsort $masters] ne $mix ||
+      $flop eq "NULL" || ![string match $spare_flop_master [[$flop getMaster] getName]]} {
     lappend faults "group $group has the wrong cells"
     continue
   }
@@ -493,15 +499,16 @@ dict for {group insts} $spare_groups {
     continue
   }
   lappend places [$tie getLocation]
+  dict set spare_flops $group [list $flop $low]
   foreach inst $insts {
-    if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED}} {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED} || ($inst ne $flop && ![$inst isDoNotTouch])} {
       lappend faults "[$inst getName] is not placed or not dont_touch"
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
         lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
       }
-      if {[$iterm getSigType] ne "SIGNAL" || $inst eq $tie} {
+      if {[$iterm getSigType] ne "SIGNAL" || $inst eq $tie || $inst eq $flop} {
         continue
       }
       if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
@@ -519,6 +526,163 @@ dict for {group insts} $spare_groups {
   }
 }
 result [expr {[llength $faults] == 0}] "[llength $faults] faults in the spare groups [lrange $faults 0 4]"
+
+# SPARE FLOPS
+# Each group's flop has D on the tie net and scan enable from scan_en. Its clock comes from clk through a gate (a
+# region's gated clock) or from ring_clk, and at least a quarter of the 16 registers nearest to it share that clock.
+# The quarter allows for groups at the edge of the ring node, which sit among both clocks. The flop is dont_touch
+# once the tree is built and not before, because the tree builder stops on a dont_touch sink. Once the chains are
+# stitched it must be on a chain of its own clock, and before that its scan input is tied like every other flop's.
+proc single_input {inst} {
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  if {[llength $inputs] == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
+}
+
+# A clock is {port gated}, with an empty port where the net reaches none.
+proc clock_of {net} {
+  global clocks
+  if {$net eq "NULL"} {
+    return {"" 0}
+  }
+  set name [$net getName]
+  if {![dict exists $clocks $name]} {
+    set clock {"" 0}
+    foreach bterm [$net getBTerms] {
+      set clock [list [$bterm getName] 0]
+    }
+    set driver [$net getFirstOutput]
+    if {[lindex $clock 0] eq "" && $driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[is_clock_gate $inst]} {
+        set clock [list [lindex [clock_of [[$inst findITerm CLK] getNet]] 0] 1]
+      } elseif {[set input [single_input $inst]] ne "NULL"} {
+        set clock [clock_of [$input getNet]]
+      }
+    }
+    dict set clocks $name $clock
+  }
+  return [dict get $clocks $name]
+}
+
+set clocks [dict create]
+set registers {}
+foreach flop $flops {
+  if {[regexp {^spare_[0-9]+_flop$} [$flop getName]] || [$flop findITerm CLK] eq "NULL"} {
+    continue
+  }
+  lappend registers [list {*}[$flop getLocation] [lindex [clock_of [[$flop findITerm CLK] getNet]] 0]]
+}
+
+proc is_tie_low {net} {
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return 0
+  }
+  return [string match TIELO* [[[$driver getInst] getMaster] getName]]
+}
+
+set chained [dict create]
+set stitched [expr {![is_tie_low [$block findNet "scan_out\[0\]"]]}]
+if {$stitched} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set members {}
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend members $inst
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[set input [single_input $inst]] ne "NULL"} {
+        set net [$input getNet]
+      } else {
+        break
+      }
+    }
+    # A flop with no clock is left to its own check, so that one cut clock pin fails one flop.
+    set chain_clocks [lsort -unique [lmap inst $members {lindex [clock_of [[$inst findITerm CLK] getNet]] 0}]]
+    set chain_clocks [lsearch -all -inline -not -exact $chain_clocks ""]
+    foreach inst $members {
+      dict set chained [$inst getName] [list $chain $chain_clocks]
+    }
+  }
+}
+
+set flop_faults {}
+set flop_clocks [dict create]
+dict for {group entry} $spare_flops {
+  lassign $entry flop low
+  set name [$flop getName]
+  if {[[$flop findITerm D] getNet] ne $low} {
+    lappend flop_faults "$name/D is not on its tie net"
+  }
+  set enable [source_net [[$flop findITerm SE] getNet]]
+  if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+    lappend flop_faults "$name/SE is not on scan_en"
+  }
+
+  set clock_net [[$flop findITerm CLK] getNet]
+  lassign [clock_of $clock_net] port gated
+  dict incr flop_clocks [expr {$port eq "" ? "no clock" : $port}]
+  set clock_ok [expr {($port eq "clk" && $gated) || $port eq "ring_clk"}]
+  if {!$clock_ok} {
+    lappend flop_faults "$name/CLK is on no gated clk net and not on ring_clk"
+  } else {
+    lassign [$flop getLocation] x y
+    set near [lrange [lsort -integer -index 0 [lmap register $registers {
+      list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] [lindex $register 2]
+    }]] 0 15]
+    set same [llength [lsearch -all -index 1 -exact $near $port]]
+    if {4 * $same < [llength $near]} {
+      lappend flop_faults "$name/CLK is on $port, which $same of the [llength $near] nearest registers have"
+    }
+  }
+
+  set tree_built [expr {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL" &&
+    ![is_clock_gate [[$clock_net getFirstOutput] getInst]]}]
+  if {$tree_built && ![$flop isDoNotTouch]} {
+    lappend flop_faults "$name is not dont_touch below a built tree"
+  } elseif {!$tree_built && [$flop isDoNotTouch]} {
+    lappend flop_faults "$name is dont_touch before the tree"
+  }
+
+  set scan_input [[$flop findITerm SI] getNet]
+  if {!$stitched} {
+    if {![is_tie_low $scan_input]} {
+      lappend flop_faults "$name/SI is not tied low before stitching"
+    }
+  } elseif {![dict exists $chained $name]} {
+    lappend flop_faults "$name is on no scan chain"
+  } elseif {$clock_ok && [lindex [dict get $chained $name] 1] ne [list $port]} {
+    lappend flop_faults "$name is on chain [lindex [dict get $chained $name] 0], which has clocks\
+      [lindex [dict get $chained $name] 1]"
+  }
+}
+set clock_counts [join [lmap {port count} $flop_clocks {format "%d on %s" $count $port}] ", "]
+if {!$stitched} {
+  puts "NOTE spare flops are checked for a chain once the chains are stitched"
+}
+result [expr {[dict size $spare_flops] > 0 && [llength $flop_faults] == 0}] \
+  "[llength $flop_faults] faults in the [dict size $spare_flops] spare flops ($clock_counts) [lrange $flop_faults 0 4]"
 
 set core [$block getCoreArea]
 proc bin_of {location size} {

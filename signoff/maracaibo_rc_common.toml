@@ -1,16 +1,6 @@
-include = "signoff/maracaibo_rc.limits.toml"
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -22,6 +22,17 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
+# The latency run needs a top with its own drivers, because the bench stops on a test that it does
+# not know.
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique -j 4 --top-module maracaibo_rc_latency_tb \
+    --Mdir "$work/latency_obj" -o latency_probe \
+    tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v $files \
+    tb/maracaibo_rc_latency_tb.sv > "$work/latency_build.log" 2>&1; then
+  echo "GATE PROBE FAIL: the latency probe top does not build, see $work/latency_build.log"
+  exit 1
+fi
+
 # RUNS
 # A run passes only on the bench's own last line, so a crash or a time-out fails.
 failed=0
@@ -36,4 +47,15 @@ for test in gates rate4k30; do
     echo "GATE PROBE PASS: $test"
   fi
 done
+
+# LATENCY
+log="$work/latency.log"
+timeout 300 "$work/latency_obj/latency_probe" +period_ns=$period_ns > "$log" 2>&1 || true
+grep -E "^latency probe: (worst|idle)" "$log" || true
+if grep -q "LATENCY PROBE FAIL" "$log" || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "LATENCY PROBE PASS" ]; then
+  echo "GATE PROBE FAIL: latency, see $log"
+  failed=1
+else
+  echo "GATE PROBE PASS: latency"
+fi
 exit $failed

@@ -105,6 +105,7 @@ proc supply_faults {inst} {
 # SPARE GROUPS
 set groups [dict create]
 set ties [dict create]
+set flops [dict create]
 set logic_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -112,6 +113,8 @@ foreach inst [$block getInsts] {
     dict set ties $group $inst
   } elseif {[regexp {^spare_([0-9]+)_[0-9]+$} $name -> group]} {
     dict lappend groups $group $inst
+  } elseif {[regexp {^spare_([0-9]+)_flop$} $name -> group]} {
+    dict set flops $group $inst
   } elseif {[[$inst getMaster] getType] eq "CORE"} {
     lappend logic_cells [$inst getLocation]
   }
@@ -140,14 +143,26 @@ foreach group [dict keys $ties] {
     lappend group_faults "tie cell spare_${group}_tie has no group"
   }
 }
+foreach group $group_list {
+  if {![dict exists $flops $group]} {
+    lappend group_faults "group $group has no flop"
+  }
+}
+foreach group [dict keys $flops] {
+  if {![dict exists $groups $group]} {
+    lappend group_faults "flop spare_${group}_flop has no group"
+  }
+}
 result [expr {[llength $group_list] > 0 && [llength $group_faults] == 0}] \
-  "[llength $group_list] spare groups, each with a tie cell and tie net [first_few $group_faults]"
+  "[llength $group_list] spare groups, each with a tie cell, tie net and flop [first_few $group_faults]"
 
 # CLASSIFICATION
 # A spare is used when its output reaches a load. An output on a net without a load counts as free, so the free
 # rules catch it.
 set used [dict create]
 set free [dict create]
+set used_flops [dict create]
+set free_flops [dict create]
 set master_counts [dict create]
 foreach master [lsort -unique $::env(SPARE_CELLS)] {
   dict set master_counts $master {0 0}
@@ -175,6 +190,24 @@ foreach group $group_list {
   }
 }
 
+# A spare flop is used once its D leaves the group's tie net.
+foreach group [lsort -integer [dict keys $flops]] {
+  set inst [dict get $flops $group]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $master_counts $master]} {
+    dict set master_counts $master {0 0}
+  }
+  lassign [dict get $master_counts $master] used_count free_count
+  set low [expr {[dict exists $tie_nets $group] ? [dict get $tie_nets $group] : "NULL"}]
+  if {$low ne "NULL" && [[$inst findITerm D] getNet] eq $low} {
+    dict lappend free_flops $group $inst
+    dict set master_counts $master [list $used_count [expr {$free_count + 1}]]
+  } else {
+    dict lappend used_flops $group $inst
+    dict set master_counts $master [list [expr {$used_count + 1}] $free_count]
+  }
+}
+
 proc members {table group} {
   return [expr {[dict exists $table $group] ? [dict get $table $group] : {}}]
 }
@@ -183,7 +216,8 @@ say ""
 say "USED SPARES"
 say [format "%5s  %-12s %-22s %-24s %s" group cell master output inputs]
 foreach group $group_list {
-  foreach name [lsort -dictionary [lmap inst [members $used $group] {$inst getName}]] {
+  set names [lmap inst [concat [members $used $group] [members $used_flops $group]] {$inst getName}]
+  foreach name [lsort -dictionary $names] {
     set inst [$block findInst $name]
     set outputs {}
     set inputs {}
@@ -211,7 +245,7 @@ dict for {master counts} $master_counts {
 say [format "%-22s %6d %6d" total $used_total $free_total]
 set whole 0
 foreach group $group_list {
-  if {[llength [members $used $group]] == 0} {
+  if {[llength [members $used $group]] == 0 && [llength [members $used_flops $group]] == 0} {
     incr whole
   }
 }
@@ -241,8 +275,8 @@ dict for {group insts} $free {
     }
   }
 }
-result [expr {[llength $faults] == 0}] "$free_total free spares are placed and dont_touch, inputs on their tie net,\
-  outputs open, supplies connected, [llength $faults] faults [first_few $faults]"
+result [expr {[llength $faults] == 0}] "[llength [concat {*}[dict values $free]]] free spare gates are placed and\
+  dont_touch, inputs on their tie net, outputs open, supplies connected, [llength $faults] faults [first_few $faults]"
 
 # USED SPARES
 set floating {}
@@ -271,10 +305,152 @@ dict for {group insts} $used {
     }
   }
 }
+dict for {group insts} $used_flops {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net eq "NULL"} {
+        lappend floating "[pin_name $iterm] (open)"
+      } elseif {[$iterm isInputSignal] && ![has_driver $net]} {
+        lappend floating "[pin_name $iterm] ([$net getName] has no driver)"
+      }
+    }
+  }
+}
 result [expr {[llength $floating] == 0}] \
   "[llength $floating] inputs of used spares float or have no driver [first_few $floating]"
-result [expr {[llength $faults] == 0}] "$used_total used spares have loaded outputs, connected supplies and no input\
-  on a tie net, [llength $faults] faults [first_few $faults]"
+result [expr {[llength $faults] == 0}] "[llength [concat {*}[dict values $used]]] used spare gates have loaded outputs,\
+  connected supplies and no input on a tie net, [llength $faults] faults [first_few $faults]"
+
+# SPARE FLOPS
+# Free or used, a spare flop must stay a working scan flop: scan enable from scan_en, a clock from clk through a gate
+# or from ring_clk, and a place on a chain of that clock. A free one is placed and dont_touch below the built tree.
+proc single_input {inst} {
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  if {[llength $inputs] == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
+}
+
+# A clock is {port gated}, with an empty port where the net reaches none.
+set clocks [dict create]
+proc clock_of {net} {
+  global clocks
+  if {$net eq "NULL"} {
+    return {"" 0}
+  }
+  set name [$net getName]
+  if {![dict exists $clocks $name]} {
+    set clock {"" 0}
+    foreach bterm [$net getBTerms] {
+      set clock [list [$bterm getName] 0]
+    }
+    set driver [$net getFirstOutput]
+    if {[lindex $clock 0] eq "" && $driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[is_clock_gate $inst]} {
+        set clock [list [lindex [clock_of [[$inst findITerm CLK] getNet]] 0] 1]
+      } elseif {[set input [single_input $inst]] ne "NULL"} {
+        set clock [clock_of [$input getNet]]
+      }
+    }
+    dict set clocks $name $clock
+  }
+  return [dict get $clocks $name]
+}
+
+# Scan enable may pass buffers only.
+proc enable_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set chained [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set members {}
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend members $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[set input [single_input $inst]] ne "NULL"} {
+      set net [$input getNet]
+    } else {
+      break
+    }
+  }
+  # A flop with no clock is left to its own check, so that one cut clock pin fails one flop.
+  set chain_clocks [lsort -unique [lmap inst $members {lindex [clock_of [[$inst findITerm CLK] getNet]] 0}]]
+  set chain_clocks [lsearch -all -inline -not -exact $chain_clocks ""]
+  foreach inst $members {
+    dict set chained [$inst getName] [list $chain $chain_clocks]
+  }
+}
+
+set faults {}
+foreach {table state} [list $free_flops free $used_flops used] {
+  dict for {group insts} $table {
+    foreach inst $insts {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED}} {
+        lappend faults "$name is not placed"
+      }
+      lappend faults {*}[supply_faults $inst]
+      if {[enable_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        lappend faults "[pin_name [$inst findITerm SE]] is on [net_name [[$inst findITerm SE] getNet]], not scan_en"
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      lassign [clock_of $clock_net] port gated
+      set clock_ok [expr {($port eq "clk" && $gated) || $port eq "ring_clk"}]
+      if {!$clock_ok} {
+        lappend faults "[pin_name [$inst findITerm CLK]] is on [net_name $clock_net], not a gated clk or ring_clk"
+      }
+      if {![dict exists $chained $name]} {
+        lappend faults "$name is on no scan chain"
+      } elseif {$clock_ok && [lindex [dict get $chained $name] 1] ne [list $port]} {
+        lappend faults "$name is on chain [lindex [dict get $chained $name] 0] with clocks\
+          [lindex [dict get $chained $name] 1]"
+      }
+      set tree_built [expr {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL" &&
+        ![is_clock_gate [[$clock_net getFirstOutput] getInst]]}]
+      if {$state eq "free" && $tree_built && ![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont_touch below a built tree"
+      }
+    }
+  }
+}
+set flop_total [expr {[dict size $free_flops] + [dict size $used_flops]}]
+result [expr {$flop_total > 0 && [llength $faults] == 0}] "$flop_total spare flops ([dict size $free_flops] free,\
+  [dict size $used_flops] used) keep scan enable, clock and chain, [llength $faults] faults [first_few $faults]"
 
 # TIE NETS
 # Design pins that the ECO moved onto a tie net are allowed and listed. Any other load is a fault.
@@ -282,7 +458,7 @@ set faults {}
 set tied {}
 dict for {group net} $tie_nets {
   set tie [dict get $ties $group]
-  set free_names [lmap inst [members $free $group] {$inst getName}]
+  set free_names [lmap inst [concat [members $free $group] [members $free_flops $group]] {$inst getName}]
   if {![$net isDoNotTouch]} {
     lappend faults "[$net getName] is not dont_touch"
   }
