@@ -52,6 +52,7 @@ puts "$adopted repair cells join the lane whose fence they lie in"
 
 # DETAILED PLACEMENT
 detailed_placement
+connect_spare_flops
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

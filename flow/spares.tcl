@@ -116,25 +116,31 @@ proc clock_domain {net} {
   return [dict get $domains $name]
 }
 
-# A spare flop takes the clock that most of the 16 registers nearest to its group have, a region's gated clock or
-# the ring clock. Registers on the core clock's root net are passed over, as a spare there would serve only the few
-# ungated registers. Its scan enable joins the scan enable net of the nearest scan flop. The port's own net would
-# run to every group, and repair could not buffer it once the flops are dont_touch.
+# A spare flop takes the clock that most of the 16 registers nearest to it have, a region's gated clock or the ring
+# clock. Registers on the core clock's root net are passed over, as a spare there would serve only the few ungated
+# registers. Its scan enable joins the scan enable net of the nearest scan flop. The port's own net would run to
+# every group, and repair could not buffer it once the flops are dont_touch.
 set ring_port ring_clk
-set registers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [is_clock_gate $inst] || [$inst findITerm CLK] eq "NULL"} {
-    continue
+
+proc functional_registers {} {
+  global block
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [is_clock_gate $inst] || [$inst findITerm CLK] eq "NULL" ||
+        [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    set domain [clock_domain $clock_net]
+    set enable [$inst findITerm SE]
+    set enable [expr {$enable eq "NULL" ? "NULL" : [$enable getNet]}]
+    lappend registers [list {*}[$inst getLocation] $domain $enable]
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL"} {
-    continue
-  }
-  set domain [clock_domain $clock_net]
-  set enable [$inst findITerm SE]
-  set enable [expr {$enable eq "NULL" ? "NULL" : [$enable getNet]}]
-  lappend registers [list {*}[$inst getLocation] $domain $enable]
+  return $registers
 }
 
 proc domain_net {domain} {
@@ -145,8 +151,8 @@ proc domain_net {domain} {
   return [$block findNet $domain]
 }
 
-proc spare_clock {x y} {
-  global registers region_gates ring_port
+proc spare_clock {registers x y} {
+  global region_gates ring_port
   set near [lsort -integer -index 0 [lmap register $registers {
     list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] {*}[lrange $register 2 3]
   }]]
@@ -175,7 +181,6 @@ proc spare_clock {x y} {
 
 # GROUPS
 set group 0
-set flop_domains [dict create]
 foreach place $places {
   lassign $place x y
   set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
@@ -200,24 +205,18 @@ foreach place $places {
     incr offset
   }
 
-  # The flop's scan input stays on the tie net until the scan stage chains it, like every other flop's.
-  lassign [spare_clock $x $y] domain enable
-  if {$domain eq "" || $enable eq "NULL"} {
-    utl::error FLW 223 "spare group $group at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um has no\
-      gated or ring register"
-  }
+  # The flop's scan input stays on the tie net until the scan stage chains it, like every other flop's. Its clock
+  # and scan enable are joined once the cells are legal, because legalizing can move a group into another
+  # clock's registers.
   set flop [odb::dbInst_create $block $flop_master spare_${group}_flop]
   [$flop findITerm D] connect $tie_net
   [$flop findITerm SI] connect $tie_net
-  [$flop findITerm SE] connect $enable
-  [$flop findITerm CLK] connect [domain_net $domain]
   $flop setLocation $cell_x $y
   $flop setPlacementStatus PLACED
-  dict incr flop_domains $domain
   incr group
 }
 
-# The flops are made dont_touch in the clock-tree stage, after the tree is built, because the tree builder stops on
+# The flops are made dont_touch after the global-route repair, because the tree builder stops on
 # a dont_touch sink (ODB-0370). A dont_touch cell takes no new connection, so the supply pins are joined first.
 global_connect
 foreach inst [$block getInsts] {
@@ -233,6 +232,29 @@ foreach net [$block getNets] {
 puts "Spare cells: $group groups of [llength $spare_masters] gates, a flop and a tie cell,\
   [expr {$group * ([llength $spare_masters] + 2)}] cells beside $logic_cells placed cells, in [dict size $bins] bins\
   of $::env(SPARE_BIN) um"
-dict for {domain count} $flop_domains {
-  puts "Spare flops on $domain: $count"
+
+# SPARE FLOP CLOCKS
+# Run after the detailed placement.
+proc connect_spare_flops {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [functional_registers]
+  set flop_domains [dict create]
+  foreach flop [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_flop$} [$flop getName]]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    lassign [spare_clock $registers $x $y] domain enable
+    if {$domain eq "" || $enable eq "NULL"} {
+      utl::error FLW 223 "[$flop getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um has no gated\
+        or ring register near it"
+    }
+    [$flop findITerm SE] connect $enable
+    [$flop findITerm CLK] connect [domain_net $domain]
+    dict incr flop_domains $domain
+  }
+  dict for {domain count} $flop_domains {
+    puts "Spare flops on $domain: $count"
+  }
 }

@@ -3,10 +3,12 @@
 # target or the block's SLVT budget is spent. SLVT is barred from synthesis and repair, so that it goes only where a
 # path needs it. Flops, clock cells, the synchronizer stages and dont_touch cells keep their Vt. The swap keeps every
 # footprint and pin.
+# Fillers and decaps take the Vt of their neighbours, so they are left out of the count.
 proc slvt_cells {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *_SL [[$inst getMaster] getName]]} {
+    set name [[$inst getMaster] getName]
+    if {[string match *_SL $name] && ![string match FILLER* $name] && ![string match DECAP* $name]} {
       incr count
     }
   }
@@ -58,7 +60,7 @@ proc speed_swap {target budget passes} {
       if {[string match *_sync/stage* $name] || [string match *_reset/stage* $name] || [string match ICG* $master]} {
         continue
       }
-      if {[get_lib_cells -quiet */$twin] eq ""} {
+      if {[get_lib_cells -quiet */$twin] eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
         continue
       }
       replace_cell $cell $twin

@@ -260,6 +260,27 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 55,434 (20 spares used)
      - 8,005 cells + 4,213 macros
 
+   * - r18, trial at 870 ps
+     - global route at 870 ps with LVT and RVT only: placed +5.9 ps at ideal clocks, -10.1 ps after the tree, +0.2 ps after the global-route repair; no RTL change needed
+     - 4
+     - +0.2 (global route)
+     - 0
+     - +8.4 (global route)
+     - 0
+     - not routed
+     - 57,814 (placed)
+     - 7,977 cells + 4,213 macros (placed)
+   * - r19, trial with the speed swap
+     - hold ECO at 870 ps with SLVT from the speed swap, no spare flops; stopped in the ECO's reroute once r20 overtook it
+     - 4
+     - +20.1 (extracted)
+     - 0
+     - +14.0 (extracted)
+     - 0
+     - 0 (before the ECO)
+     - not recorded
+     - 8,108 cells + 4,213 macros (routed)
+
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
 ``r04_trial_clock_tree.rst`` (insertion estimate), ``r05_four_lanes.rst`` (the placed design),
@@ -272,5 +293,7 @@ whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order cha
 ``r14_hold_eco_spares.rst`` (where hold is won, the hold ECO and its DRT-1231 fix, spare cells),
 ``r15_release.rst`` (the clean run of release 1.1),
 ``r16_eco1_development.rst`` (metal ECO 1 on r15's database, the spares used, the comparison with
-the base), ``r17_release.rst`` (the clean run of release 1.2).
+the base), ``r17_release.rst`` (the clean run of release 1.2), ``r18_trial_870.rst`` (the new base
+at 870 ps through global route, worst paths by unit, the SLVT budget), ``r19_trial_slvt.rst`` (the
+speed swap through the hold ECO, the idle check at 941 ps).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both releases in r17.
