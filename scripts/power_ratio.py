@@ -147,7 +147,53 @@ def simulate(binary, period_ns, work, timeout):
         if re.search(r"BENCH FAIL|%Error|Assertion failed", text) or "POWER WINDOW closed" not in text:
             raise CheckError(f"run {name} did not reach the end of its window (log {log})")
     print(f"Dumped the three windows in {time.monotonic() - seconds:.0f} s")
+    for name in RUNS:
+        renamed = rename_hash_codes(work / f"{name}.vcd")
+        if renamed:
+            print(f"{name}: {renamed} VCD identifier codes that start with '#' renamed")
     return windows
+
+
+# OpenSTA's read_vcd takes any token that starts with '#' for a time stamp, so a vector or real change whose
+# identifier code starts with '#' stops it (std::stoll). Verilator hands out such codes, so they are renamed.
+def rename_hash_codes(path):
+    codes = set()
+    with open(path) as dump:
+        for line in dump:
+            if line.lstrip().startswith("$var"):
+                codes.add(line.split()[3])
+            elif "$enddefinitions" in line:
+                break
+    renames = {}
+    serial = 0
+    for code in sorted(code for code in codes if code.startswith("#")):
+        while f"%{serial}%" in codes:
+            serial += 1
+        renames[code] = f"%{serial}%"
+        serial += 1
+    if not renames:
+        return 0
+
+    temporary = path.with_name(path.name + ".renamed")
+    in_definitions = True
+    with open(path) as dump, open(temporary, "w") as out:
+        for line in dump:
+            if in_definitions:
+                words = line.split()
+                if words and words[0] == "$var" and words[3] in renames:
+                    line = line.replace(f" {words[3]} ", f" {renames[words[3]]} ", 1)
+                elif "$enddefinitions" in line:
+                    in_definitions = False
+            elif line[0] in "brBR":
+                value, _, code = line.rstrip("\n").partition(" ")
+                if code in renames:
+                    line = f"{value} {renames[code]}\n"
+            elif line[0] in "01xzXZ" and line[1:].rstrip("\n") in renames:
+                code = line[1:].rstrip("\n")
+                line = f"{line[0]}{renames[code]}\n"
+            out.write(line)
+    temporary.replace(path)
+    return len(renames)
 
 
 # POWER
