@@ -76,6 +76,8 @@ set derate_noted 0
 
 set writer [interp create -safe]
 $writer eval {set ::clock_tree_built 1}
+# A safe interpreter has no environment, and the constraints read the core period from it.
+$writer eval [list set ::env(CORE_PERIOD) $::env(CORE_PERIOD)]
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_clocks all_inputs all_outputs
                  all_registers} {
   $writer alias $command query $command
