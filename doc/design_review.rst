@@ -448,7 +448,9 @@ R2-4 moved the fast grade to 870 ps. Five faults were shown, and the plan was ch
      - At most 7 added cycles, the margin of the latency table, and each one is entered in that
        table.
      - A directed run of the 136-beat case with an idle reader on the probe top
-       (``make gate_probe``), which prints its worst latency.
+       (``make gate_probe``), which prints its worst latency and fails above 170 cycles. It
+       measures 154 cycles for that case and 155 for the drain row, the bench's worst. The 163
+       of the latency table is a sum of stage budgets. Release 2.0 adds no cycle (r18).
    * - R2-2
      - The reader's hold-off of 15 in a 4-bit counter gives 16 edges for the 14 stages from the
        pair register to the hold register, and the lane stages' valid bits do not open the lanes
@@ -456,8 +458,8 @@ R2-4 moved the fast grade to 870 ps. Five faults were shown, and the plan was ch
        last row nothing opens it again, and the block hangs until a reset.
      - high
      - A retimed spine or lane changes the hold-off, the counter width, the drain threshold and
-       the latency table with it. No lane or spine stage has been added so far, so the hold-off
-       stays at 15 in a 4-bit counter.
+       the latency table with it. Release 2.0 met 870 ps without a retimed unit (r18), so the
+       hold-off stays at 15 in a 4-bit counter.
      - The probe top's lanes item aimed at the region's closing edge at the final depth
        (``make gate_probe``). The bench runs that end frames, where a row left in the lanes stops
        the next frame.
@@ -471,8 +473,9 @@ R2-4 moved the fast grade to 870 ps. Five faults were shown, and the plan was ch
      - SLVT is budgeted against the 941 ps grade from the trial database's own leakage, and the
        idle check at 941 ps runs before SLVT is committed. The idle and 4K30 ratios are checked
        at both grades.
-     - Own power-ratio checks at both grades on the final database. The trial run's record with
-       its leakage and SLVT count.
+     - Own power-ratio checks at both grades on the final database: idle 9.2% at 941 ps and
+       8.8% at 870 ps, 412 SLVT cells (r21). The trial records give the leakage for each
+       thousand SLVT cells (r18) and the idle check at 941 ps before the budget (r19).
    * - R2-4
      - The interface fixes the controller's cycles exactly (``F`` at t + 3, the history word at
        t + 19), so its paths cannot take a register. At 833 ps the ratio multiplier, +20.8 ps on
@@ -482,9 +485,10 @@ R2-4 moved the fast grade to 870 ps. Five faults were shown, and the plan was ch
      - medium
      - The fast grade is 870 ps, where the multiplier needs about 60 ps. The controller is
        rebalanced inside its phases, the count pin's path is shortened in logic, and SLVT goes to
-       these cones first.
-     - The trial run's record at 870 ps with the worst paths by unit. ``signoff`` ``slack`` at
-       both grades.
+       these cones first. The trial placed at +5.9 ps at 870 ps with no RTL change, and the count
+       pin's path had more than 60 ps, so SLVT by the speed swap closed it.
+     - The trial run's record at 870 ps with the worst paths by unit (r18). ``signoff``
+       ``slack`` at both grades: +59.7 ps at 941 ps and +20.0 ps at 870 ps (r21).
    * - R2-5
      - A spare flop on a region clock breaks the flow's own rules. A dont_touch flop stops the
        tree builder, a plain flop fails the scan-readiness check in CI, and a flop on no chain
@@ -495,5 +499,6 @@ R2-4 moved the fast grade to 870 ps. Five faults were shown, and the plan was ch
      - Spare flops are ``SDFH`` cells on chains of their own clock with SE on ``scan_en``,
        clocked before the tree and made dont_touch after it. Groups beside the ring node get
        ``ring_clk`` flops, and every group is sized from the final database of the previous run.
-     - The floorplan and spare check with its bad-input run. Scan shift through every chain.
-       ``signoff`` ``constrained`` clean.
+     - The floorplan and spare check with its bad-input runs. Scan shift through every chain.
+       ``signoff`` ``constrained`` clean (r21). r20 showed that a group's clock chosen before
+       legalization can be wrong, so the clock is now joined after it.

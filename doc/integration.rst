@@ -9,13 +9,51 @@ clocks, resets and register ring are on the north edge, and the scan ports are o
 Port fields and cycle timing are given in the maracaibo-rc interface document, and reset and
 clock behaviour in the maracaibo-rc specification.
 
-The figures in these notes are marked with their run. Those of r17 come from the clean run of
-release 1.2, metal ECO 1 on release 1.1. Those of r15 come from the clean run of release 1.1,
-and hold for release 1.2 too where no r17 figure is given, because ECO 1 kept every cell, the
-pins, the grid and the clock tree (r17 rebuilt r15's final netlist and DEF byte for byte, and
-moved insertion by 0.1 ps at most). Those of r12 come from release 1.0 and were not measured again, because release 1.1
-kept the pins, the floorplan and the grid (r13 built the same netlist and layout as r12, byte for
-byte).
+These notes describe release 2.0, a new layout with exactly the function of release 1.2, built
+once at 870 ps. It keeps the outline of releases 1.x, so the chip's floorplan slot serves it, but
+its cells, clock tree and wiring are new, and no layout figure of an earlier release holds for
+it. The figures in these notes are marked with their run. Those of r21 come from the clean run of
+release 2.0. Release 1.2, metal ECO 1 on release 1.1, is rebuilt from commit ``3dcd473``, which
+still holds ECO 1's patches, script and sign-off configuration.
+
+Speed grades
+============
+
+The layout is signed off as two levels, one for each speed grade. Both judge the same final
+database and GDS (``build/flow/results/6_final.*``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - ``clk`` in ``func``
+     - Configuration
+     - Sign-off in r21
+   * - ``maracaibo_rc``
+     - 1.0625 GHz
+     - 941 ps
+     - ``signoff/maracaibo_rc.toml``
+     - SIGNOFF PASS, and PASS with ``--release``
+   * - ``maracaibo_rc_fast``
+     - 1.15 GHz
+     - 870 ps
+     - ``signoff/maracaibo_rc_fast.toml``
+     - SIGNOFF OPEN on the pending reset sweep, FAIL with ``--release``
+
+The fast level's design file, ``build/fast/design.json``, is made by ``make`` from
+``design.json`` with the core period set to 0.870 ns (``scripts/design_grade.py``), so that its
+bench and power runs take that period. The GDS, LEF, netlist, SPEF and the timing models at SS and
+FF are shared by both grades. Only the constraints differ, so the chip integrator picks the SDC of
+its grade (see Hand-off views).
+
+One check of the fast grade is not met and stands in the pending list (``tb/pending``). The
+bench's ``reset_sweep`` run sweeps a ring reset over the 64 core cycles after a core reset, and
+at 870 ps its last offset (62 cycles) comes 54 ns after the core reset. That is before the
+configuration transfer that follows the core reset has completed, so no offset lands on the old
+set and the run fails. At 941 ps the same sweep straddles the end of the transfer, and offsets
+60 and 62 land on the old set. The RTL and its cycles are the same at both grades, and the bench
+is locked, so the miss stays listed.
 
 Pins
 ====
@@ -23,9 +61,11 @@ Pins
 Signal pins are on M4 on the east and west edges and on M5 on the north and south edges. The
 ``clk`` pin is on the north edge 1.98 um from the northwest corner, where the encoder's clock
 spine taps it (the specification allows 5 um). The table below was printed from the final
-database of r12 by ``scripts/pin_table.tcl`` (``make pin_table``). Locations are pin centres in
-um, counted from the west end of the north and south edges and from the south end of the east and
-west edges. A bus gives the span of its bits, and the LEF gives every bit.
+database of r12 by ``scripts/pin_table.tcl`` (``make pin_table``). Release 2.0 places its pins
+with the same floorplan constraints, and its table, printed from the final database of r21,
+is the same as this one. Locations are pin centres in um, counted from the west end
+of the north and south edges and from the south end of the east and west edges. A bus gives the
+span of its bits, and the LEF gives every bit.
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +230,14 @@ west edges. A bus gives the span of its bits, and the LEF gives every bit.
 Clocks
 ======
 
-``clk`` runs at 941 ps in ``func`` and 10 ns in scan shift. ``ring_clk`` runs at 10 ns in both
-modes and is asynchronous to ``clk``. Every register and SRAM clock pin is reached through the
-block's own tree, so the chip delivers each clock to its pin only.
+``clk`` runs at 941 ps or 870 ps in ``func``, by grade, and at 10 ns in scan shift. ``ring_clk``
+runs at 10 ns in both modes and is asynchronous to ``clk``. Every register and SRAM clock pin is
+reached through the block's own tree, so the chip delivers each clock to its pin only.
 
 We give the arrival of the clock edge at the register and SRAM clock pins, counted from the clock
 pin, for balancing against the neighbouring blocks. The latest and earliest sinks and the skew come
 from our own clock check (late arrivals with the 5% derate), and the mean comes from the sign-off.
+The tree is the same at both grades, and so are these figures.
 
 .. list-table::
    :header-rows: 1
@@ -210,41 +251,38 @@ from our own clock check (late arrivals with the 5% derate), and the mean comes 
      - Run
    * - ``clk``
      - SS
-     - 326.8
-     - 271.6
-     - 55.2
-     - 275.4
-     - r15
+     - 324.9
+     - 271.0
+     - 53.9
+     - 277.9
+     - r21
    * - ``clk``
      - FF
-     - 207.4
-     - 167.3
-     - 40.1
-     - 171.6
-     - r15
+     - 204.6
+     - 162.2
+     - 42.4
+     - 172.3
+     - r21
    * - ``ring_clk``
      - SS
-     - 138.0
-     - 110.3
-     - 27.7
-     - 116.9
-     - r15
+     - 138.4
+     - 105.2
+     - 33.3
+     - 117.0
+     - r21
    * - ``ring_clk``
      - FF
-     - 87.4
-     - 69.6
-     - 17.8
-     - 73.2
-     - r15
+     - 89.7
+     - 66.0
+     - 23.7
+     - 72.5
+     - r21
 
-Insertion delay and skew are within the specification's 350 ps and 80 ps at both corners. The
-slowest sinks are lane flops at the far end of the lanes region and the read-data registers of
-CTU buffer B, behind its read gate in the channel between the buffer's SRAMs at the southwest,
-both at about 327 ps at SS.
+The specification limits insertion delay to 350 ps and skew to 80 ps at both corners.
 
 The neighbours' registers should be clocked at the block's mean arrival, not at its pin, because
-the port budgets count from that mean. The registers on port paths sit within 21.5 ps of the mean
-of ``clk`` at SS (sign-off, r15).
+the port budgets count from that mean. The registers on port paths sit within 24.0 ps of the
+mean of ``clk`` at SS (sign-off, r21).
 
 Port budgets
 ============
@@ -260,47 +298,58 @@ driver on every input and 10 fF on every output.
    * - Interface
      - Ports
      - Edge
-     - ``func``
+     - ``func`` at 941 ps
+     - ``func`` at 870 ps
      - ``shift``
    * - Coefficients
      - ``s_coef_*``
      - West
-     - 376 ps on ``clk``
+     - 376.4 ps on ``clk``
+     - 348.0 ps on ``clk``
      - 4 ns on ``clk``
    * - Frame commands
      - ``s_cmd_*``
      - West
-     - 470 ps on ``clk``
+     - 470.5 ps on ``clk``
+     - 435.0 ps on ``clk``
      - 4 ns on ``clk``
    * - Row bit counts and decisions
      - ``s_bits_*``, ``m_dec_*``
      - East
-     - 424 ps on ``clk``
+     - 424.4 ps on ``clk``
+     - 392.4 ps on ``clk``
      - 4 ns on ``clk``
    * - Register ring
      - ``ring_in_*``, ``ring_out_*``
      - North
      - 5 ns on ``ring_clk``
      - 5 ns on ``ring_clk``
+     - 5 ns on ``ring_clk``
    * - Scan chains 0 to 2, scan enable
      - ``scan_in[2:0]``, ``scan_out[2:0]``, ``scan_en``
      - South
      - 376.4 ps on ``clk``
+     - 348.0 ps on ``clk``
      - 4 ns on ``clk``
    * - Scan chain 3
      - ``scan_in[3]``, ``scan_out[3]``
      - South
      - 4 ns on ``ring_clk``
      - 4 ns on ``ring_clk``
+     - 4 ns on ``ring_clk``
 
-The shift budgets are 40% of the 10 ns shift period. In ``func`` the scan ports get 40% of the
-core period, although ``scan_en`` is held low there.
+The budgets on ``clk`` in ``func`` are shares of the core period, so the neighbours keep their
+part of the cycle at either grade: 40% for the coefficients and the scan ports, 50% for the frame
+commands and 45.1% for the entropy-coder links. At 941 ps these are a fraction of a picosecond
+tighter than the specification's 376, 470 and 424 ps. The shift budgets are 40% of the 10 ns
+shift period. In ``func`` the scan ports get 40% of the core period, although ``scan_en`` is held
+low there.
 
-To turn a budget into a time at the pins, add the mean arrival of the clock (275.4 ps for ``clk``
-at SS, r15). At SS a coefficient beat must therefore reach the west pins within 275.4 + 376 =
-651.4 ps of the ``clk`` edge at the clock pin, and an output is valid at the pin no later than
-941 - 28 - 424 + 275.4 = 764.4 ps after it, with 28 ps of setup uncertainty. With the Liberty
-models the top level needs no such sums, because their port arcs include the block's clock tree.
+To turn a budget into a time at the pins, add the mean arrival of the clock, 277.9 ps for ``clk``
+at SS in r21. A coefficient beat must then reach the west pins within that mean plus its budget
+after the ``clk`` edge at the clock pin. An output is valid at the pin no later than the period,
+less 28 ps of setup uncertainty and its budget, plus that mean. With the Liberty models the top
+level needs no such sums, because their port arcs include the block's clock tree.
 
 Resets
 ======
@@ -308,7 +357,8 @@ Resets
 ``rst_n`` resets the core on ``clk`` and ``ring_rst_n`` the ring node on ``ring_clk``. Both are
 active low and assert asynchronously at the pin. Each is released through a two-flop
 synchronizer in its own domain, so release may come at any time. The pin must reach its
-synchronizer within one core period (941 ps), which the SDC bounds without a hold check.
+synchronizer within one core period of the grade (941 ps or 870 ps), which the SDC bounds
+without a hold check.
 
 .. list-table::
    :header-rows: 1
@@ -346,9 +396,10 @@ and so on. Each node delays every byte by one ``ring_clk`` cycle, and a response
 of the ring back to the master. The chip's ring order therefore decides which hop value reaches
 which pipeline, and software must use the same order.
 
-Software can tell the releases apart by ``ID``: bits 7:0 hold the metal revision, 1 in release
-1.1 (0x52430001) and 2 in release 1.2 (0x52430002). Both releases have the same pins, outline,
-grid and cell placement, so one floorplan slot serves either.
+Bits 7:0 of ``ID`` count the revisions that software can see: 1 in release 1.1 (0x52430001)
+and 2 in release 1.2 (0x52430002). Release 2.0 also reads 0x52430002, because software sees
+exactly the block of release 1.2, so ``ID`` tells neither release 2.0 from 1.2 nor one grade from
+the other.
 
 Configuration written on the ring is applied at the next frame start. A write takes effect at a
 frame if its last byte reaches the node at least 100 ns before that frame starts. ``FULLNESS``
@@ -372,8 +423,8 @@ What the encoder must do
 * Restart the stream at a frame's first beat after a core reset. Beats of the cut frame that are
   still offered are accepted and discarded.
 
-Up to 32 decisions may be outstanding, which is about eleven rows more than 4K120 needs. When all
-32 are in use, the input stalls at the next row end until a count returns.
+Up to 32 decisions may be outstanding. That is about eleven rows more than 4K120 needs at
+1.0625 GHz. When all 32 are in use, the input stalls at the next row end until a count returns.
 
 Scan
 ====
@@ -397,35 +448,36 @@ so shift never writes an array. ``scan_en`` must be low in functional operation.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 2,566
+     - 2,594
      - same
-     - r15
+     - r21
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 2,566
-     - same
-     - r15
+     - 2,595
+     - inverted
+     - r21
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 2,567
+     - 2,595
      - inverted
-     - r15
+     - r21
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``ring_clk``
-     - 380
+     - 384
      - same
-     - r15
+     - r21
 
 Every scan flop (``SDFHx1``) has only an inverting output, so the polarity at ``scan_out`` follows
 the number of inversions along the chain, which the chain record of the scan stage counts. The
-four flops of the two reset synchronizers have no scan twin and are on no chain. No chain mixes
-clocks.
+counts include the spare flops, each on a chain of its own clock (see Spare cells and metal-only
+ECOs). The four flops of the two reset synchronizers have no scan twin and are on no chain. No
+chain mixes clocks.
 
 Power
 =====
@@ -453,40 +505,62 @@ The M9 straps are the supply pins of the database. The LEF gives the M8 straps a
 well, so that the chip grid can join the block on either layer. Signals never use M8 or M9, and
 the LEF obstructs M1 to M7 over the whole block.
 
-The sign-off's static IR drop inside the block, fed at every M9 strap, is 2.04% (12.8 mV) on VDD
-and 1.71% (10.8 mV) on VSS against the specification's 3% per rail (r15). The worst point is at
-the root clock buffer near the northwest corner. In r15 the block drew 23.8 mW on the workload
-at SS. Of this, 18.4 mW is SRAM power, 3.4 mW from the SRAM's own view and 2.5 mW added for every
-SRAM as active. The chip grid's drop down to the M9 straps adds to the block's own, so the chip's budget
+The sign-off measures the static IR drop inside the block, fed at every M9 strap, with every SRAM
+active at 2.5 mW at 941 ps and at 2.71 mW at 870 ps. The specification allows 3% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - VDD
+     - VSS
+     - Run
+   * - 1.0625 GHz, 941 ps
+     - 2.20% (13.9 mV)
+     - 1.54% (9.7 mV)
+     - r21
+   * - 1.15 GHz, 870 ps
+     - 2.38% (15.0 mV)
+     - 1.66% (10.5 mV)
+     - r21
+
+On the workload at SS, SRAMs included, the block drew 24.0 mW at 941 ps and 25.9 mW at 870 ps
+in r21. The chip grid's drop down to the M9 straps adds to the block's own, so the chip's budget
 must leave room for it.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Standard-cell power
-     - Ratio to full load
+     - At 941 ps
+     - Ratio
+     - At 870 ps
+     - Ratio
      - Limit
-     - Run
    * - Full load, two coefficients every cycle (``workload``)
-     - 5.597 mW
+     - 5.810 mW
+     - 100%
+     - 6.260 mW
      - 100%
      -
-     - r15
    * - 4K30 input rate (``rate4k30``)
-     - 1.422 mW
-     - 25.4%
+     - 1.528 mW
+     - 26.3%
+     - 1.629 mW
+     - 26.0%
      - 35%
-     - r15
    * - Idle, configured, no beats (``idle``)
-     - 0.448 mW
-     - 8.0%
+     - 0.535 mW
+     - 9.2%
+     - 0.552 mW
+     - 8.8%
      - 15%
-     - r15
 
-Standard-cell figures are at SS, 0.63 V, 100 C with the named bench run's activity. The SRAM
-power rests on the SRAM's typical-only model, so it is an estimate, and so are the total power
-and the IR drop that include it.
+The table gives standard-cell power at SS, 0.63 V, 100 C with the named bench run's activity, from
+r21. Leakage is the same at both grades, while full load is lower at 941 ps, so idle takes its
+larger share there. The ``rate4k30`` run is defined in cycles, so at 870 ps it offers 8% more
+coefficients a second than 4K30. The SRAM power rests on the SRAM's typical-only model, so it is
+an estimate, and so are the total power and the IR drop that include it.
 
 Two instances on the chip
 =========================
@@ -510,64 +584,76 @@ must keep the following apart between them.
 Spare cells and metal-only ECOs
 ===============================
 
-The base layers carry 102 spare groups, 918 cells in all, for fixes that change only metal and
-vias. Each group has two ``INVx2``, one each of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
-``XOR2x1`` and ``BUFx4``, and a ``TIELOx1`` that holds all of the group's inputs low. All are RVT.
-Their outputs are open, they are on no scan chain and no clock net, and they are dont_touch in
-the database. The cells are named ``spare_<group>_<index>``, the tie cell
+The base layers carry spare groups for fixes that change only metal and vias, 89 groups of ten
+cells in r21. Each group has two ``INVx2``, one each of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
+``OAI22x1``, ``XOR2x1`` and ``BUFx4``, a scan flop ``SDFHx1`` and a ``TIELOx1``. All are RVT. The
+tie cell holds every gate input and the flop's D low, and the gate outputs are open. The gates
+and the tie cell are on no scan chain and no clock net. Every spare is dont_touch in the database.
+The cells are named ``spare_<group>_<index>``, the flop ``spare_<group>_flop``, the tie cell
 ``spare_<group>_tie`` and its net ``spare_<group>_low``, so the DEF and the netlist list them.
 
-The groups follow the logic. Every 20 um bin of the core that holds cells has at least one group,
-and the rest go by each bin's share of the cells, so the lane stripes and the controller hold the
-most. Every 10 um tile with 20 cells or more has a group within 20 um (our floorplan check, which
-measured 10.9 um at most in r15). Flops and clock gates are not among the spares, so a change
-that needs a new register needs a new base.
+The spare flop is a working scan flop, so a register change can be made in metal and full scan
+still holds after it.
+
+* Its clock is the one that most of its 16 nearest registers use, which is a region's gated
+  clock, or ``ring_clk`` beside the ring node.
+* Its SE is on the scan enable net of the nearest scan flop, which traces back to ``scan_en``.
+* It is stitched into a chain of its own clock (``flow/scan_stitch.tcl``), so its QN already
+  drives the next scan input.
+
+In r21, 39 spare flops are on the control region's gated clock, 37 on the lanes region's, 9 on
+the ingest region's and 4 on ``ring_clk``.
+
+The groups follow the logic. They are shared out over 20 um bins by the final cell density of
+r17's database, hold and clock buffers included (``flow/spare_density.txt``, written by
+``scripts/spare_density.tcl``, and by ``make spare_density DENSITY_RUN=NAME`` from another run).
+Each bin gets groups by its share of those cells, and at least one where it holds cells, so the
+lane stripes and the controller hold the most. Our floorplan check requires a group within 20 um
+of every 10 um tile with 20 cells or more. Clock gates are not among the spares, so a change that
+needs a new clock gate needs a new base.
 
 A metal-only fix on the final database takes these steps:
 
 1. Read ``6_final.odb`` and the final SPEF for each corner.
 2. Run ``global_route -start_incremental``. The fillers stay, because no cell is added or moved.
 3. Clear dont_touch on the chosen spares and their tie net, disconnect their inputs from the tie
-   net, and connect them to the nets of the fix.
+   net, and connect them to the nets of the fix. A spare flop keeps its clock, scan enable and
+   place on its chain. Only its D leaves the tie net, and its QN takes the new loads beside the
+   next scan input.
 4. Destroy the wire of every net whose pins changed (``odb::dbWire_destroy``), then run
    ``global_route -end_incremental`` and ``detailed_route``.
-5. Sign off with a configuration that includes the block's and adds a ``[frozen]`` table with
-   ``keep = ["base_layers", "pins", "outline"]`` and the start database, as
-   ``signoff/maracaibo_rc_eco.toml`` does for the hold ECO.
+5. Sign off each grade with a configuration that includes the grade's own and adds a
+   ``[frozen]`` table with ``keep = ["base_layers", "pins", "outline"]`` and the start database,
+   as ECO 1's configuration did for release 1.2.
 
-The block's own hold ECO (``flow/eco.tcl``) routes in the same way after it adds buffers, and in
-r15 it added 35 cells, moved none, rerouted 88 nets and left a clean route.
+The block's own hold ECO (``flow/eco.tcl``) routes in the same way after it adds buffers. Where
+it buffers a pin of a spare flop, it clears the flop's dont_touch for that insertion only and
+then sets it again, because ``insert_buffer`` refuses a pin of a dont_touch cell (RSZ-3017). A
+later fix that buffers a spare flop's pin must do the same.
 
-Metal ECO 1 (release 1.2) is such a fix. ``eco/eco1.tcl`` takes a hand-written gate list
-(``eco/eco1_gates.tcl``), finds each gate's nets by query on the final database of release 1.1,
-and gives each gate the nearest free spare of a fitting master. A NAND2 or NOR2 may also be an
-``OAI22x1`` or ``AOI22x1`` with paired or crossed inputs. The ratio floor took 17 cells in six
-groups beside the divider and the history's write path, among them a ``BUFx4`` for the zero
-detect, and the metal revision took three cells and one tie of the group inside the ring node.
-That leaves 796 free spares, and 95 of the 102 groups whole (r17). Its own sign-off configuration
-(``signoff/maracaibo_rc_eco1.toml``) holds the base layers, clock tree, pins and outline of the
-base's final database under ``[frozen]``, with no cell added, removed, resized or moved, and
-compares the layout with the patched RTL. The ECO's run records give the spares used and the
-figures before and after.
+Metal ECO 1 made release 1.2 in this way on the final database of release 1.1 (r16, r17), with
+17 spare cells for the ratio floor and three for the metal revision. Its patches, gate list,
+script and configuration are kept at ``3dcd473`` and are no longer in main. Release 2.0 has both
+changes in its RTL, so none of its spares is used.
 
-A change that needs a register, a clock gate or more logic than the groups near it hold needs a
-new base.
+A change that needs a clock gate, or more logic than the groups near it hold, needs a new base.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds every view from the final database of ``make signoff`` into
-``build/handoff`` for release 1.1 and into ``build/eco1/views/handoff`` for release 1.2, and then
-loads each view in the tool that would use it. The target fails when a load fails, or when the
-LEF of release 1.2 differs from that of release 1.1 in its outline or in any pin. The views are
-not kept in the repository. The files below have the same names in both folders.
+``build/handoff`` and then loads each view in the tool that would use it. At each grade the SS
+session reads the ``func`` constraints and the FF session the ``shift`` constraints, so that every
+file is read. The target fails when a load fails, when the LEF or a timing model does not match
+the netlist's ports, or when the check of drivers without parasitics passes on a SPEF from which
+one net was removed. The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-     - Corner and mode
+     - Corner, mode and grade
    * - ``maracaibo_rc.gds``
      - Final layout, SRAMs by reference
      -
@@ -588,26 +674,34 @@ not kept in the repository. The files below have the same names in both folders.
      - SS and FF
    * - ``maracaibo_rc_func.sdc``, ``maracaibo_rc_shift.sdc``
      - Clocks at the ports, port budgets and exceptions with their reasons
-     - ``func`` and ``shift``
+     - ``func`` and ``shift``, 1.0625 GHz (941 ps)
+   * - ``maracaibo_rc_fast_func.sdc``, ``maracaibo_rc_fast_shift.sdc``
+     - Clocks at the ports, port budgets and exceptions with their reasons
+     - ``func`` and ``shift``, 1.15 GHz (870 ps)
 
 Notes on the views:
 
+* Every view but the SDC serves both grades. The SDC files of a grade carry its core period, the
+  port budgets as shares of it, and the one-period bound on the reset inputs and the crossings.
 * ASAP7 has one set of extraction rules, so the two SPEF files carry the same parasitics. Only
   the cell views differ between the corners.
 * Each timing model is written in a session with only its own corner loaded, and from constraints
   without input drivers or derates, so that the top level applies its own. The models carry the
-  clock tree as its shortest and longest path: 229.0 and 295.1 ps for ``clk`` and 87.5 and
-  120.5 ps for ``ring_clk`` at SS, and 145.4 and 190.7 ps and 57.5 and 78.3 ps at FF (rising
-  edge, no derate, r15). The models have no supply pins, and the LEF carries them.
-* The SDC files name the register nearest the mean clock arrival as ``-reference_pin`` of every
-  budget, so they are read with the netlist, not with the models. In ``shift`` that register and
-  its mean are taken over the ungated registers only (267.2 ps for ``clk`` at SS, r15), because
-  OpenSTA passes no clock edge through a clock gate whose test enable is held high.
+  clock tree as its shortest and longest path: 230.4 and 293.3 ps for ``clk`` and 84.5 and
+  120.8 ps for ``ring_clk`` at SS, and 141.3 and 188.0 ps and 54.9 and 80.5 ps at FF (rising
+  edge, no derate, r21). The models have no supply pins, and the LEF carries them.
+* The SDC files are plain SDC, with every variable and helper of the flow resolved. They name the
+  register nearest the mean clock arrival as ``-reference_pin`` of every budget, so they are read
+  with the netlist, not with the models. In ``shift`` that register and its mean are taken over
+  the ungated registers only (263.6 ps for ``clk`` at SS, r21), because OpenSTA passes no clock
+  edge through a clock gate whose test enable is held high.
 * The SRAM has only a typical view. No port arc passes through an SRAM, because every port is
   registered beside its pin.
-* The worst hold slack inside the block is +14.1 ps at FF in release 1.2 (sign-off, r17) and
-  +14.0 ps in release 1.1 (r15), with the clock pin
-  driven by a ``BUFx4_ASAP7_75t_R``. The block is signed off with at least 10 ps of hold slack,
-  because hold inside an ASAP7 block has read 4 to 6 ps worse in flat chip timing, from the chip's
-  clock-pin slew and edge parasitics. The block has not been timed flat inside a chip, so the top
-  should still time it flat at FF (netlist and SPEF) as well as with the model.
+* The netlist no longer has the 133 ``INVx1`` cells without loads that releases 1.x had in
+  ``u_config_cdc``, because the crossing's unread output ``config_received`` was removed from the
+  RTL.
+* The worst hold slack inside the block is +12.0 ps at FF at both grades (sign-off, r21), with
+  the clock pin driven by a ``BUFx4_ASAP7_75t_R``. The block is signed off with at least 10 ps of
+  hold slack, because hold inside an ASAP7 block has read 4 to 6 ps worse in flat chip timing,
+  from the chip's clock-pin slew and edge parasitics. The block has not been timed flat inside a
+  chip, so the top should still time it flat at FF (netlist and SPEF) as well as with the model.

@@ -315,9 +315,9 @@ booked count does the following.
 #. ``F = clamp(F + (count << 4) - C_entry, 0, B16)``. If a decision and a count update ``F`` in
    the same cycle, both terms are added and the sum is clamped once.
 #. Unless the entry is excluded, the ratio ``Q = 0x4000`` if ``E_entry = 0``. Otherwise
-   release 1.1 takes ``Q = min(floor(count * 2^18 / E_entry), 0xFFFF)`` and release 1.2 takes
-   ``Q = max(min(floor(count * 2^18 / E_entry), 0xFFFF), 0x1000)``. ``Q`` is written to bits
-   15:0 of row ``row`` in bank ``parity``, with the other bits 0. If
+   release 1.1 takes ``Q = min(floor(count * 2^18 / E_entry), 0xFFFF)``, and release 1.2 and
+   later take ``Q = max(min(floor(count * 2^18 / E_entry), 0xFFFF), 0x1000)``. ``Q`` is written
+   to bits 15:0 of row ``row`` in bank ``parity``, with the other bits 0. If
    ``row = written_rows[parity]``, then ``written_rows[parity]`` becomes ``row + 1``.
 #. The entry is removed from the table.
 
@@ -327,8 +327,8 @@ ratio is actual over estimated bits in Q2.14, because ``count * 2^14 / (E / 16)`
 
 In release 1.1 a count far below its estimate stores a ratio near 0. The same row of the next
 frame is then corrected to about 0 at every lane, all lanes tie, and the row takes the highest
-QP whatever its content, while ``F`` is charged almost nothing for it. The floor of release 1.2
-keeps the correction at 0.25 or more, as saturation already keeps it below 4.0.
+QP whatever its content, while ``F`` is charged almost nothing for it. The floor, from release
+1.2 on, keeps the correction at 0.25 or more, as saturation already keeps it below 4.0.
 
 In the RTL the floor acts on the divider's quotient after its register and ahead of the
 history's write data. Where quotient bits 15:12 are all 0, bit 12 is set and bits 11:0 are
@@ -343,7 +343,7 @@ is timed as any divided ratio (maracaibo-rc interface, Row bit count).
    * - ``E_entry``
      - ``count``
      - ``Q``, release 1.1
-     - ``Q``, release 1.2
+     - ``Q``, release 1.2 and 2.0
    * - 1000
      - 0
      - 0x0000
@@ -525,10 +525,36 @@ is opened by the lanes' row end in the same cycle, so it adds no cycle.
    * - Margin to the specification's 170
      - 7
 
-Release 2.0 adds no cycle to this path so far. A cycle that retiming adds must be entered in the
-table above, and the margin allows at most 7. No bench row reaches the 136-beat case with an idle
-reader, so that case gets a directed run on the probe top (``make gate_probe``), which prints its
-worst latency.
+Release 2.0 adds no cycle to this path. Placed timing met 870 ps at ideal clocks without
+retiming (+5.9 ps, r18), so the table and the lanes region's hold-off (15 in a 4-bit counter)
+stay as they were. A cycle that retiming adds later must be entered in the table, and the margin
+allows at most 7.
+
+The total of 163 is a sum of stage budgets, not a measured path, and no bench row reaches the
+136-beat case with an idle reader. That case has a directed run on a probe top of its own
+(``tb/maracaibo_rc_latency_tb.sv``, run by ``make gate_probe``). It pauses the source before each
+row's last beat, for 0 to 600 cycles, so that the final 16x16 Cr block finds the reader busy, idle
+with the lanes region open, or idle with every region closed. The run printed the following on
+the RTL of release 2.0, in the same cycles at 941 ps and at 870 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row end
+     - Unread beats at the last beat
+     - Last pair read, cycles after the last beat
+     - Decision latency, cycles
+   * - Drain, reader busy (no pause)
+     - 137
+     - 137
+     - 155
+   * - Reader idle, whole Cr block waits (pause of 24 cycles or more)
+     - 128
+     - 136
+     - 154
+
+In the idle case the last pair is read 136 cycles after the last beat, which is the 128 beats
+and 8 start cycles that the first line of the latency table allows.
 
 The testbench reports the worst latency among rows whose decision saw ``m_dec_ready`` high from
 the row's last beat to the handshake.
@@ -896,7 +922,8 @@ Scan
 
 Flops are swapped for scan flops after synthesis and stitched by placement into four chains.
 Chains 0 to 2 are on ``clk`` and chain 3 on ``ring_clk``, so no chain mixes clocks, and no chain
-ends on the first stage of a synchronizer. ``scan_en`` drives the test enable of every ICG and
+ends on the first stage of a synchronizer. The spare flops are on the chains too, each on a chain
+of its own clock (see Spare cells). ``scan_en`` drives the test enable of every ICG and
 holds every SRAM ``ce_in`` low, so shift never writes an array.
 
 Special cases
@@ -914,8 +941,8 @@ Special cases
   so the same row of the next frame is not scaled up if it is busy. An all-zero row has
   ``E = w_7`` times its block count, so E is 0 only with ``w_7 = 0``.
 * Low count. A count of 0 against a nonzero estimate stores a ratio of 0 in release 1.1, and the
-  next frame's row is then corrected to 0. Release 1.2 stores 0x1000, so that row is corrected
-  to a quarter of its estimate.
+  next frame's row is then corrected to 0. Releases 1.2 and 2.0 store 0x1000, so that row is
+  corrected to a quarter of its estimate.
 * Saturated ratio. A count of four times the estimate or more stores ``0xFFFF``. The divider
   detects this (``4 * count >= E``) before it starts.
 * Fullness limits. ``F`` is clamped to 0 and to ``B16`` at every update, with the
@@ -1072,7 +1099,8 @@ Spare cells
 -----------
 
 A fix after the base layers are made must use cells that are already placed. Spare groups are
-therefore placed with the logic, each with eight gates and a tie cell, all RVT for low leakage.
+therefore placed with the logic, each with eight gates, a scan flop and a tie cell, all RVT for
+low leakage.
 
 .. list-table::
    :header-rows: 1
@@ -1095,26 +1123,62 @@ therefore placed with the logic, each with eight gates and a tie cell, all RVT f
    * - ``BUFx4``
      - 1
      - A heavy or long net, or a hold delay
+   * - ``SDFHx1``
+     - 1
+     - A new register, or a register stage added to a changed path
    * - ``TIELOx1``
      - 1
-     - Holds every input of the group low
+     - Holds every gate input and the flop's D low
 
 The likely changes in this design are conditions in the controller's and ingest's state, selects
-and enables in the lanes, and count fixes, with a timing repair after each. Flops and clock gates
-are left out. A spare flop with its clock tied is an unclocked register at sign-off, and one hung
-on the tree would need a clock net in every group (and a dont_touch flop stops the tree builder).
-A register change therefore needs a new base.
+and enables in the lanes, and count fixes, with a timing repair after each. From release 2.0 a
+register change can also be made in metal, with a spare flop. Clock gates are left out, so a
+change that needs a new gate still needs a new base.
 
-After placement repair, the core is divided into 20 um bins, and each bin that holds logic gets
-groups in proportion to its share of the placed cells, at least one. A bin's groups sit at the
-medians of equal slices of its cells, so the dense lanes and controller get the most. With 90
-shares, and the sparse bins rounded up to one group, the block has 102 groups of nine cells,
-918 cells or about 1.7% of the others. Spares are dont_touch, so repair never sizes or removes
-them, and they are on no scan chain and no clock net. A spare inside a lane's stripe joins that
-lane. Our floorplan check requires that spares make up 1% to 2% of the other cells, that every
-group has its full mix with every input on its own tie cell and every output open, that every
-10 um tile with 20 cells or more has a group within 20 um, and that no bin has more than twice the
-block's average number of cells for each group.
+Each spare flop (``SDFHx1_ASAP7_75t_R``) is a working scan flop from the start, so full scan
+still holds once an ECO uses it.
+
+* D and SI are tied to the group's tie net at placement, as every flop's scan input is until the
+  chains are stitched.
+* SE joins the scan enable net of the nearest scan flop, which traces back to ``scan_en``. A net of
+  its own from the port to every group could not be buffered once the flops are dont_touch.
+* CLK joins the clock that most of the 16 registers nearest to the group use, which is a region's
+  gated clock, or ``ring_clk`` beside the ring node. Registers on the root clock are passed over,
+  because a spare there would serve only the few ungated flops.
+* The scan stage (``flow/scan_stitch.tcl``) stitches the flop into a chain of its own clock,
+  where it adds the least wire.
+* The flop is made dont_touch only after the global-route repair. The tree builder stops on a
+  dont_touch sink, and hold repair skips the pins of a dont_touch cell, such as the flop's scan
+  input.
+
+The gates and tie cells are dont_touch from placement on, so repair never sizes or removes them,
+and they are on no scan chain and no clock net.
+
+After placement repair, the core is divided into 20 um bins. Groups are shared out by each bin's
+share of the cells in the final database of an earlier run, because the hold and clock buffers
+that come after this stage crowd some bins, those by the west pins most. The table
+(``flow/spare_density.txt``) is written by ``scripts/spare_density.tcl`` from the final database
+of r17, and ``make spare_density DENSITY_RUN=NAME`` writes it again from another run. Every bin
+that holds logic gets at least one group, and a bin's groups sit at the medians of equal slices of
+the cells placed in it, so the dense lanes and controller get the most. With 80 shares
+(``SPARE_GROUPS``), and the sparse bins rounded up to one group, r21 has 89 groups of ten
+cells, 890 cells beside 52,933 others at placement (1.7%). A spare inside a lane's stripe joins
+that lane.
+
+Our floorplan check requires the following of the spares.
+
+* They make up 1% to 2% of the other cells.
+* Every group has its full mix, with every gate input on its own tie cell and every gate output
+  open.
+* Every 10 um tile with 20 cells or more has a group within 20 um, and no bin has more than twice
+  the block's average number of cells for each group.
+* Every flop has D on its tie net, SE from ``scan_en``, and CLK on a gated clock of ``clk`` or on
+  ``ring_clk``, shared by at least a quarter of its 16 nearest registers. It is dont_touch below
+  a built tree and not before, and once the chains are stitched it sits on a chain of its own
+  clock.
+
+The spare check (``make check_spares``) holds the final database, or an ECO's, to the same rules
+for the flops, free or used.
 
 Clock tree
 ==========
@@ -1129,7 +1193,7 @@ region gate drives its region's stage gates and the flops that its region clocks
 placed at the centre of its loads, pulled a quarter of the way toward the clock pin. Stage gates
 are cloned by bisection of their flops until the slowest flop sees at most 70 ps of slew at SS
 with estimated wires, and are placed beside their flops. Clock
-buffers and ICGs may be SLVT to shorten the insertion delay.
+buffers and ICGs are LVT. SLVT is barred from the tree (see Power targets and Vt).
 
 The latest sinks are lane flops at the far end of the lanes region and the read registers of
 buffer B, at about 327 ps each. Every path to a stage-gated flop passes two ICGs, and the tree
@@ -1228,15 +1292,38 @@ would appear to pass, since leakage at SS is about seven times that at TT.
 
 The two speed grades share one layout and so one leakage, while full load is lower at 941 ps.
 Idle power is therefore the larger share of full load at 941 ps, so SLVT is budgeted against
-that grade, from the trial database's own leakage, and the idle check at 941 ps is run before any
-SLVT is committed. The own SLVT check holds the 32% limit,
-but idle power at 941 ps, at most 15% of full load, is the real bound. SLVT goes first to the
-controller's multiplier and choice cones and to the count pin's path, which cannot take a
-register. The idle and 4K30 ratios are checked at both grades. The 4K30 run is defined in cycles
-at 1.0625 GHz, so at 1.15 GHz it offers 8% more coefficients a second than 4K30, which is
-pessimistic.
+that grade. The own SLVT check holds the 32% limit, but idle power at 941 ps, at most 15% of full
+load, is the real bound. The idle and 4K30 ratios are checked at both grades. The 4K30 run is
+defined in cycles at 1.0625 GHz, so at 1.15 GHz it offers 8% more coefficients a second than
+4K30, which is pessimistic.
 
-The trial run's figures are given in its run record.
+The SLVT budget comes from the leakage of the trial at 870 ps (r18). On its stitched database,
+806 cells taken to SLVT raised the standard-cell leakage at SS from 0.3573 to 0.3987 mW, 51 uW
+for each thousand SLVT cells.
+
+* Release 1.2 idled at 0.448 mW, 8.0% of its 5.598 mW full load at 941 ps (r17).
+* The 15% limit is 0.840 mW, which leaves 0.392 mW of room.
+* By leakage alone that room holds about 7,600 SLVT cells.
+* We set the budget at 4,000 cells (``SLVT_BUDGET``), about 7% of the cells. They add about
+  0.21 mW, which would bring idle to about 11.7% at 941 ps and keeps about half of the room in
+  reserve.
+
+SLVT is barred from synthesis and from every repair, because ``DONT_USE_CELLS`` holds every
+``*_SL`` cell. The speed swap (``flow/speed_swap.tcl``) gives the SLVT twin to the combinational
+cells on the paths under a target slack at SS, worst paths first, until the paths meet the target
+or the budget is spent. Flops, clock cells, synchronizer stages and dont_touch cells keep their
+Vt. The swap runs after the placement repair (target 60 ps), after the clock tree's repair
+(30 ps) and on the extracted routed database (``ECO_VT_SETUP_MARGIN``, 20 ps). Each target is the
+10 ps setup goal plus what the later stages took from the worst paths in the trial. The leakage
+recovery then takes SLVT cells back to LVT, and LVT cells to RVT, wherever slack allows. In the
+trial the worst paths were in the controller's ratio multiplier, the reader's pointer to its work
+register and the frame command's history clear (r18).
+
+The idle check at 941 ps was run before the budget was committed, on the clock-tree database of
+r19 at 870 ps with 613 SLVT cells, before the leakage recovery and with parasitics estimated
+from placement. It read 12.0% of full load against the limit of 15%.
+The final database of release 2.0 holds 412 SLVT cells (0.74%), and its idle power is 9.2% of
+full load at 941 ps and 8.8% at 870 ps (r21).
 
 Budgets from the first full pass
 --------------------------------
@@ -1375,11 +1462,12 @@ been accepted, with the lag L fixed per case.
        Drains and a room stall that end during a pause of the source, and a frame whose first
        beat comes after the frame may start.
 
-Release 1.2 has its own bench, the base bench with ECO 1's patch, and keeps the twelve runs.
-``history`` gains four cases, and each checked row names the later decision that reads its
-stored ratio. The case generator fails a check unless that decision changes when the stored
-word is wrong in the way that the check names (unfloored, bit 0 inverted, written although
-excluded, or written after the clear), so that a case cannot go blind.
+Release 1.2 added the ratio floor's cases to the bench, and release 2.0 keeps that bench
+unchanged, with the same twelve runs. ``history`` has four cases for the floor, and each checked
+row names the later decision that reads its stored ratio. The case generator fails a check
+unless that decision changes when the stored word is wrong in the way that the check names
+(unfloored, bit 0 inverted, written although excluded, or written after the clear), so that a
+case cannot go blind.
 
 * Counts of 0 against estimates of 1 and of 758,625, ratios of 0x0FFF, 0x1000 and 0x1001, a
   zero estimate, and saturated counts at E = 1 and at E = 543,405.
@@ -1391,6 +1479,10 @@ excluded, or written after the clear), so that a case cannot go blind.
 ``ring`` reads ``ID`` as 0x52430002 and reads every other register after writes of 01 and 10 to
 bits 1:0 of every writable one, and the unmapped addresses one bit away from ``ID``. The same
 bench run on the final netlist of release 1.1 fails in ``history`` and ``ring`` alone.
+
+The bench reads its cases from ``build/eco1/src/tests/cases/``, the path of release 1.2's patched
+copy of the sources. ``make bench_cases`` links that path to ``tests/cases``, and every target
+that runs the bench makes the link first.
 
 The bench sees only the ports, so it also runs on the netlists. A second top,
 ``maracaibo_rc_gates_tb``, holds the bench and probes the three region enable flops, the
@@ -1416,5 +1508,5 @@ power estimate, and the ingest gate 41.7%.
 
 Every run prints the worst decision latency. Our own scripts cover what the ``signoff`` command
 does not measure: clock insertion and skew, the gated-flop and SLVT shares, idle and 4K30 power
-against full load, scan shift through every chain, a four-state reset simulation and the
-floorplan rules.
+against full load, scan shift through every chain, a four-state reset simulation, the floorplan
+rules and the spare cells. The clock report and the power ratios run at both core periods.

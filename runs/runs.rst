@@ -280,6 +280,26 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0 (before the ECO)
      - not recorded
      - 8,108 cells + 4,213 macros (routed)
+   * - r20, first clean run of 2.0
+     - ``make signoff`` at ``159ae95``: SIGNOFF PASS at 941 ps; at 870 ps setup and hold met, the locked bench's reset sweep fails; both power checks stopped in ``read_vcd``; CI found a spare flop on the wrong clock
+     - 4
+     - +61.2 at 941 ps, +19.9 at 870 ps
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 55,760 (890 spares)
+     - 8,068 cells + 4,213 macros
+   * - r21, release
+     - clean run of release 2.0: SIGNOFF PASS and ``--release`` SIGNOFF PASS at 941 ps, SIGNOFF OPEN at 870 ps on the locked bench's reset sweep alone, own checks pass at both grades, hand-off views built and loaded
+     - 4
+     - +59.7 at 941 ps, +20.0 at 870 ps
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 55,787 (890 spares)
+     - 8,070 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
@@ -295,5 +315,7 @@ whole sign-off), ``r08_region_gates.rst`` (region gates, stripes, leaf-order cha
 ``r16_eco1_development.rst`` (metal ECO 1 on r15's database, the spares used, the comparison with
 the base), ``r17_release.rst`` (the clean run of release 1.2), ``r18_trial_870.rst`` (the new base
 at 870 ps through global route, worst paths by unit, the SLVT budget), ``r19_trial_slvt.rst`` (the
-speed swap through the hold ECO, the idle check at 941 ps).
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both releases in r17.
+speed swap through the hold ECO, the idle check at 941 ps), ``r20_first_clean_run.rst`` (the
+first clean run of 2.0 and its three faults), ``r21_release.rst`` (the clean run of release 2.0,
+before and after against 1.2).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both grades in r21.

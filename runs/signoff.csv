@@ -5,35 +5,35 @@ maracaibo_rc,bench_load_end_ns,49235
 maracaibo_rc,bench_load_start_ns,1394
 maracaibo_rc,bench_window_end_ns,10805
 maracaibo_rc,bench_window_start_ns,1395
-maracaibo_rc,cell_area_um2,8004.94
+maracaibo_rc,cell_area_um2,8069.77
 maracaibo_rc,core_area_um2,21157.3
 maracaibo_rc,die_area_um2,22458.6
 maracaibo_rc,excepted_endpoints,812
 maracaibo_rc,exceptions,14
-maracaibo_rc,hold_slack_ns,0.014016
+maracaibo_rc,hold_slack_ns,0.012001
 maracaibo_rc,max_delays_ns,0.941
 maracaibo_rc,period_ns,0.941
-maracaibo_rc,power_mw,23.7818
-maracaibo_rc,setup_slack_ns,0.020261
-maracaibo_rc,synth_cells,54242
-maracaibo_rc,timed_endpoints,33964
-maracaibo_rc,wire_length_um,271743
-maracaibo_rc-eco1,bench_coefficients_per_cycle,1.934
-maracaibo_rc-eco1,bench_decision_latency_cycles,155
-maracaibo_rc-eco1,bench_load_end_ns,49235
-maracaibo_rc-eco1,bench_load_start_ns,1394
-maracaibo_rc-eco1,bench_window_end_ns,10805
-maracaibo_rc-eco1,bench_window_start_ns,1395
-maracaibo_rc-eco1,cell_area_um2,8004.94
-maracaibo_rc-eco1,core_area_um2,21157.3
-maracaibo_rc-eco1,die_area_um2,22458.6
-maracaibo_rc-eco1,excepted_endpoints,812
-maracaibo_rc-eco1,exceptions,14
-maracaibo_rc-eco1,hold_slack_ns,0.014056
-maracaibo_rc-eco1,max_delays_ns,0.941
-maracaibo_rc-eco1,period_ns,0.941
-maracaibo_rc-eco1,power_mw,23.7832
-maracaibo_rc-eco1,setup_slack_ns,0.020257
-maracaibo_rc-eco1,synth_cells,54096
-maracaibo_rc-eco1,timed_endpoints,33964
-maracaibo_rc-eco1,wire_length_um,272171
+maracaibo_rc,power_mw,23.989
+maracaibo_rc,setup_slack_ns,0.059684
+maracaibo_rc,synth_cells,53963
+maracaibo_rc,timed_endpoints,34118
+maracaibo_rc,wire_length_um,274240
+maracaibo_rc_fast,bench_coefficients_per_cycle,1.934
+maracaibo_rc_fast,bench_decision_latency_cycles,155
+maracaibo_rc_fast,bench_load_end_ns,45625
+maracaibo_rc_fast,bench_load_start_ns,1394
+maracaibo_rc_fast,bench_window_end_ns,10095
+maracaibo_rc_fast,bench_window_start_ns,1395
+maracaibo_rc_fast,cell_area_um2,8069.77
+maracaibo_rc_fast,core_area_um2,21157.3
+maracaibo_rc_fast,die_area_um2,22458.6
+maracaibo_rc_fast,excepted_endpoints,812
+maracaibo_rc_fast,exceptions,14
+maracaibo_rc_fast,hold_slack_ns,0.012001
+maracaibo_rc_fast,max_delays_ns,0.87
+maracaibo_rc_fast,period_ns,0.87
+maracaibo_rc_fast,power_mw,25.8606
+maracaibo_rc_fast,setup_slack_ns,0.020009
+maracaibo_rc_fast,synth_cells,53963
+maracaibo_rc_fast,timed_endpoints,34118
+maracaibo_rc_fast,wire_length_um,274240
