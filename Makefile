@@ -206,16 +206,7 @@ GRADES = 941 870
 GRADE_DESIGN_941 = design.json
 GRADE_DESIGN_870 = $(FAST_DESIGN)
 
-# The bench reads its cases from build/eco1/src/tests/cases, the folder of release 1.2's patched copy, so that
-# path is made a link to tests/cases. It is always under the checkout's own build folder.
-BENCH_CASES = build/eco1/src/tests/cases
-
-.PHONY: cases model_test bench gate_probe ci bench_cases
-
-bench_cases:
-	@mkdir -p $(dir $(BENCH_CASES))
-	@test -L $(BENCH_CASES) || ln -s $(CURDIR)/tests/cases $(BENCH_CASES)
-	@test "$$(readlink -f $(BENCH_CASES))" = "$$(readlink -f tests/cases)"
+.PHONY: cases model_test bench gate_probe ci
 
 $(FAST_DESIGN): design.json scripts/design_grade.py
 	@mkdir -p $(@D)
@@ -227,17 +218,17 @@ cases:
 model_test:
 	python3 -m pytest -q tests/test_model.py
 
-bench: bench_cases $(FAST_DESIGN)
+bench: $(FAST_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 	signoff run $(SIGNOFF_CONFIG_FAST) --only lock,design,bench --out $(SIGNOFF_DIR)/bench_fast
 
 # The region gates' probe top reaches into the RTL, so it runs beside the sign-off bench, on the RTL only.
-gate_probe: bench_cases
+gate_probe:
 	tb/gate_probe.sh $(abspath $(BUILD))/gate_probe
 
 # CI: the model's own tests, the gate probe, the mutant proofs, the bench of both grades with coverage and mutants
 # once, and the flow at the fast grade through detailed placement with the early sign-off of both grades
-ci: model_test gate_probe formal bench_cases $(FAST_DESIGN)
+ci: model_test gate_probe formal $(FAST_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci
 	signoff run $(SIGNOFF_CONFIG_FAST) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_fast
 	$(MAKE) flow_ci
@@ -326,10 +317,10 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RE
 	  $(MAKE) --no-print-directory signoff_run_fast || status=1; \
 	  $(MAKE) --no-print-directory own_checks || status=1; exit $$status
 
-signoff_run: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v bench_cases
+signoff_run: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-signoff_run_fast: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v bench_cases $(FAST_DESIGN)
+signoff_run_fast: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(FAST_DESIGN)
 	signoff run $(SIGNOFF_CONFIG_FAST) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_FAST)
 
 # OWN CHECKS

@@ -725,7 +725,7 @@ The minimum lengths are enough for the following reasons.
   port is ready or valid from the second edge in reset on, whatever the enable flops held at
   power-up.
 * Neither reset has to span a cycle of the other clock. After ``rst_n`` the core keeps its request
-  low for 15 ``clk`` cycles and then waits for the ring's acknowledge to drop before it asks
+  low for 31 ``clk`` cycles and then waits for the ring's acknowledge to drop before it asks
   again, so a core reset may cut any phase of a transfer. After ``ring_rst_n`` the acknowledge is
   low and the holding register follows the shadow registers, so a request that waits across the
   ring reset is answered with reset values, never with a part of an old set.
@@ -761,6 +761,98 @@ one four-phase handshake.
 The loop runs all the time. Each holding register is stable for at least two cycles of the
 receiving clock before it is sampled, so the multi-bit values need no synchronizer of their own.
 The received set becomes active at the next frame start.
+
+First transfer after a reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lengths below are counted from the release of the reset pin, at the slowest alignment of the
+two clocks: each clock's first edge after an event comes a whole period later. P is the ``clk``
+period and R the ``ring_clk`` period (10 ns).
+
+.. list-table:: After ``rst_n``
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Step
+     - Edges
+     - From the release
+   * - The reset synchronizer releases ``rst``
+     - 2 ``clk``
+     - 2P
+   * - The quiet counter reaches 31
+     - 31 ``clk``
+     - 33P
+   * - ``req`` rises
+     - 1 ``clk``
+     - 34P
+   * - ``req`` is synchronized; ``config_hold`` takes its last value
+     - 2 ``ring_clk``
+     - 34P + 2R
+   * - ``ack`` rises: the ring side's acknowledge
+     - 1 ``ring_clk``
+     - 34P + 3R
+   * - ``ack`` is synchronized
+     - 2 ``clk``
+     - 36P + 3R
+   * - The control region opens
+     - 1 ``clk``
+     - 37P + 3R
+   * - The core copies ``config_hold`` into its received set
+     - 1 ``clk``
+     - 38P + 3R
+
+The transfer therefore takes 38 ``clk`` cycles and 3 ``ring_clk`` cycles. At 941 ps the
+acknowledge comes at most 61.99 ns and the copy 65.76 ns after the release (70 ``clk`` cycles, 7
+``ring_clk`` cycles). At 870 ps they come at most 59.58 ns and 63.06 ns after it (73 ``clk``
+cycles, 7 ``ring_clk`` cycles). A later alignment is shorter by up to one period at each of the
+three crossings of a clock boundary.
+
+After ``ring_rst_n``, when the core's request is up at the release, the ring side leaves reset at
+the second ``ring_clk`` edge and acknowledges at the third (3R, 30 ns), and the core copies 4
+``clk`` cycles later (3R + 4P: 33.76 ns at 941 ps, 33.48 ns at 870 ps). When the request is not up,
+the transfer starts with the core's next request. That request comes at most max(32P, 3R + 3P)
+after the core's last copy: 31 quiet cycles and the raise, or the acknowledge's fall seen through
+its synchronizer. The transfer then takes 3R + 4P from the request as before.
+
+The bench's ``reset_sweep`` run takes its windows from the transfer after ``rst_n``, since each of
+its trials starts with a core reset. Each window is set in time, runs to 2 ``ring_clk`` cycles
+(20 ns) past the copy at the slowest alignment, and is counted in ``clk`` cycles of the run's
+period, so it serves both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Sweep
+     - Event and offsets
+     - 941 ps
+     - 870 ps
+   * - Core reset
+     - A second ``rst_n`` pulse, every ``clk`` cycle from 0 to ceil((38P + 5R) / P) cycles after
+       the first one's release
+     - 0 to 92
+     - 0 to 96
+   * - Ring write
+     - A ``WEIGHT0`` write, which reaches its shadow register 6 ``ring_clk`` cycles after it is
+       sent. It is sent L = ceil((38P + 5R + 6P) / R) - 6 ``ring_clk`` cycles after the trial's
+       ``ring_clk`` edge, and the core reset starts 0 to ceil((L + 8)R / P) ``clk`` cycles after
+       that edge, by 2. The write therefore lands from past the window's end to 2 ``ring_clk``
+       cycles before the release.
+     - L = 4, 0 to 128
+     - L = 3, 0 to 127
+   * - Ring reset
+     - A ``ring_rst_n`` pulse, 0 to ceil((38P + 5R) / P) ``clk`` cycles after the core reset's
+       release, by 2
+     - 0 to 92
+     - 0 to 96
+   * - Both resets
+     - Both pulses together, at the same offsets as the ring reset
+     - 0 to 92
+     - 0 to 96
+
+A step of 2 ``clk`` cycles is 1.88 ns at 941 ps and 1.74 ns at 870 ps, finer than a ``ring_clk``
+cycle. The run prints the window and, for each sweep, how many trials ended with the set after the
+event and how many with the set before it.
 
 Clock gating
 ------------
@@ -1447,7 +1539,8 @@ been accepted, with the lag L fixed per case.
      - Ring writes and reads, ``ring_rst_n`` alone mid-traffic, status readback.
    * - ``reset_sweep``
      - Both resets at their minimum lengths, alone and together, from a random state and across
-       every core cycle of a configuration transfer.
+       every core cycle of the first configuration transfer after a core reset, with windows in
+       time (see First transfer after a reset).
    * - ``counts``
      - Unmatched and stale counts, counts in the same cycle as a decision, a count in the first
        cycle after reset, and both ``COUNTERS`` fields held at 255.
@@ -1462,8 +1555,9 @@ been accepted, with the lag L fixed per case.
        Drains and a room stall that end during a pause of the source, and a frame whose first
        beat comes after the frame may start.
 
-Release 1.2 added the ratio floor's cases to the bench, and release 2.0 keeps that bench
-unchanged, with the same twelve runs. ``history`` has four cases for the floor, and each checked
+Release 1.2 added the ratio floor's cases to the bench, with the same twelve runs. Release 2.1
+changes only the reset sweep's windows (with the watchdog of that run) and the folder that the
+bench reads its cases from. ``history`` has four cases for the floor, and each checked
 row names the later decision that reads its stored ratio. The case generator fails a check
 unless that decision changes when the stored word is wrong in the way that the check names
 (unfloored, bit 0 inverted, written although excluded, or written after the clear), so that a
@@ -1480,9 +1574,7 @@ case cannot go blind.
 bits 1:0 of every writable one, and the unmapped addresses one bit away from ``ID``. The same
 bench run on the final netlist of release 1.1 fails in ``history`` and ``ring`` alone.
 
-The bench reads its cases from ``build/eco1/src/tests/cases/``, the path of release 1.2's patched
-copy of the sources. ``make bench_cases`` links that path to ``tests/cases``, and every target
-that runs the bench makes the link first.
+The bench reads its cases from ``tests/cases/``.
 
 The bench sees only the ports, so it also runs on the netlists. A second top,
 ``maracaibo_rc_gates_tb``, holds the bench and probes the three region enable flops, the

@@ -174,7 +174,7 @@ module maracaibo_rc_tb;
 
   string test_name = "";
   string case_name = "";
-  string case_root = "build/eco1/src/tests/cases/";
+  string case_root = "tests/cases/";
   integer beat_total = 0;
   integer command_total = 0;
   integer count_total = 0;
@@ -1317,7 +1317,7 @@ module maracaibo_rc_tb;
       "frames": return 150_000.0;
       "history": return 900_000.0;
       "drain": return 80_000.0;
-      "reset_sweep": return 900_000.0;
+      "reset_sweep": return 1_500_000.0;
       "gates": return 400_000.0;
       default: return 60_000.0;
     endcase
@@ -1789,6 +1789,40 @@ module maracaibo_rc_tb;
       sweep_old[kind] = sweep_old[kind] + 1;
   endfunction
 
+  // SWEEP WINDOWS (specification, Crossings: the first transfer after a reset)
+  // From the release of rst_n to the core's copy at the slowest alignment of the two clocks:
+  // 34 clk edges to the request, 3 ring_clk edges to the acknowledge and 4 clk edges to the copy.
+  // Each window reaches 2 ring_clk cycles past that end. It is set in time and counted here in
+  // core cycles of the run's period, so it serves either grade.
+  localparam integer TRANSFER_CLK_EDGES = 38;
+  localparam integer TRANSFER_RING_EDGES = 3;
+  localparam integer SWEEP_MARGIN_RING = 2;
+  localparam integer SWEEP_STEP = 2;            // core cycles, finer than a ring_clk cycle
+  localparam integer WRITE_LAND_RING = 6;       // ring_clk edges from a write's send to its register
+  localparam integer RESET_RELEASE_CLK = 6;     // core_reset_pulse: at most 6 clk edges to the release
+  real transfer_ns = 0.0;
+  real window_ns = 0.0;
+  integer sweep_end = 0;                        // last offset of the core, ring and both sweeps
+  integer write_lead = 0;                       // ring cycles from a write trial's start to its send
+  integer write_end = 0;                        // last offset of the ring-write sweep
+
+  task automatic sweep_windows();
+    real ring_ns;
+    ring_ns = 2.0 * RING_HALF_NS;
+    transfer_ns = TRANSFER_CLK_EDGES * period_ns + TRANSFER_RING_EDGES * ring_ns;
+    window_ns = transfer_ns + SWEEP_MARGIN_RING * ring_ns;
+    sweep_end = $rtoi($ceil(window_ns / period_ns));
+    // A write lands (write_lead + 6) ring cycles after the trial's edge and the reset is released
+    // (offset + 6) core cycles after it at most. Offset 0 lands the write past the window's end, and
+    // the last offset lands it 2 ring_clk cycles before the release.
+    write_lead = $rtoi($ceil((window_ns + RESET_RELEASE_CLK * period_ns) / ring_ns)) - WRITE_LAND_RING;
+    if (write_lead < 0)
+      write_lead = 0;
+    write_end = $rtoi($ceil(((write_lead + WRITE_LAND_RING + SWEEP_MARGIN_RING) * ring_ns) / period_ns));
+    $display("sweep window: transfer %0.2f ns, window %0.2f ns; core reset offsets 0 to %0d, ring reset and both resets 0 to %0d by %0d, ring write sent %0d ring cycles in, offsets 0 to %0d by %0d",
+             transfer_ns, window_ns, sweep_end, sweep_end, SWEEP_STEP, write_lead, write_end, SWEEP_STEP);
+  endtask
+
   task automatic run_sweep_trial(input integer kind, input integer offset);
     reg [55:0] packet;
     restart_case();
@@ -1801,11 +1835,20 @@ module maracaibo_rc_tb;
         note_outcome(kind, 1'b1);
       end
       SWEEP_WRITE: begin
+        // The write goes out write_lead ring cycles after this edge, and the core reset starts
+        // offset core cycles after it, so the reset can come first.
         @(posedge ring_clk);
-        shadow_other = !shadow_other;
-        ring_send(OP_WRITE, 6'd0, REG_WEIGHT0, shadow_other ? weight_other : weight_default);
-        wait_cycles(offset);
-        core_reset_pulse(1'b1);
+        fork
+          begin
+            repeat (write_lead) @(posedge ring_clk);
+            shadow_other = !shadow_other;
+            ring_send(OP_WRITE, 6'd0, REG_WEIGHT0, shadow_other ? weight_other : weight_default);
+          end
+          begin
+            wait_cycles(offset);
+            core_reset_pulse(1'b1);
+          end
+        join
         sweep_frame(1'b1);
         note_outcome(kind, other_choice == (shadow_other ? 2 : 1));
         ring_receive(packet);
@@ -1867,24 +1910,27 @@ module maracaibo_rc_tb;
       sweep_old[kind] = 0;
     end
 
+    // The windows, in core cycles of this run's period
+    sweep_windows();
+
     // Core reset across every core cycle of the first configuration transfer after a reset
     ring_write(REG_WEIGHT0, weight_other);
     shadow_other = 1'b1;
     ring_idle(10);
-    for (int offset = 0; offset < 64; offset++)
+    for (int offset = 0; offset <= sweep_end; offset++)
       run_sweep_trial(SWEEP_CORE, offset);
 
     // Ring write landing across the transfer
-    for (int offset = 0; offset < 80; offset = offset + 2)
+    for (int offset = 0; offset <= write_end; offset = offset + SWEEP_STEP)
       run_sweep_trial(SWEEP_WRITE, offset);
 
     // Ring reset alone, and both resets, across the transfer
     ring_write(REG_WEIGHT0, weight_other);
     shadow_other = 1'b1;
     ring_idle(10);
-    for (int offset = 0; offset < 64; offset = offset + 2)
+    for (int offset = 0; offset <= sweep_end; offset = offset + SWEEP_STEP)
       run_sweep_trial(SWEEP_RING, offset);
-    for (int offset = 0; offset < 64; offset = offset + 2)
+    for (int offset = 0; offset <= sweep_end; offset = offset + SWEEP_STEP)
       run_sweep_trial(SWEEP_BOTH, offset);
 
     // Each event must have landed on both sides of the transfer somewhere in its sweep.
