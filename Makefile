@@ -41,8 +41,9 @@ OPENROAD_GRADE = source $(OBJECTS)/vars.sh && CORE_PERIOD=$(GRADE_PERIOD) \
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 
-.PHONY: synth floorplan pdn global_place place check_floorplan check_floorplan_bad check_floorplan_flop_bad early flow_ci \
-  image clean_flow check_spares check_spares_bad spare_density
+.PHONY: synth floorplan pdn global_place place check_floorplan check_floorplan_bad check_floorplan_flop_bad \
+  check_floorplan_touch_bad early flow_ci \
+  image clean_flow check_spares check_spares_bad check_spares_floating_bad spare_density
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs or settings change, so a stage reruns on new
@@ -118,6 +119,14 @@ CHECK_DB ?= $(RESULTS)/3_place.odb
 check_floorplan: $(CHECK_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && openroad -no_init -no_splash -exit -db $(CHECK_DB) scripts/check_floorplan.tcl
 
+# The same check on the tree's and the final database, which the own checks run
+FLOORPLAN_STAGES = 4_cts 6_final
+
+check_floorplan_at_%: $(RESULTS)/%.odb $(OBJECTS)/vars.sh
+	@mkdir -p $(REPORTS)
+	source $(OBJECTS)/vars.sh && openroad -no_init -no_splash -exit -db $< scripts/check_floorplan.tcl \
+	  | tee $(REPORTS)/floorplan_$*.rpt
+
 # The check must fail on the spare groups, and only on them, once those of the west quarter are gone.
 check_floorplan_bad: $(CHECK_DB) $(OBJECTS)/vars.sh
 	source $(OBJECTS)/vars.sh && BAD_DB=$(OBJECTS)/spares_removed.odb \
@@ -137,6 +146,21 @@ check_floorplan_flop_bad: $(CHECK_DB) $(OBJECTS)/vars.sh
 	pin=$$(sed -n 's/^Disconnected \([^ ]*\) .*/\1/p' $(OBJECTS)/spares_flop_clock_cut.log) && test -n "$$pin" && \
 	  grep "^FAIL [0-9]* faults in the [0-9]* spare flops" $(OBJECTS)/spares_flop_clock.log | grep -F "$$pin"
 	! grep "^FAIL" $(OBJECTS)/spares_flop_clock.log | grep -v "spare flops"
+
+# The check must fail on the spare flops, and only on them, once one spare flop of a globally routed database has
+# lost its dont_touch mark.
+TOUCH_DB ?= $(RESULTS)/6_final.odb
+
+check_floorplan_touch_bad: $(TOUCH_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && BAD_DB=$(OBJECTS)/spares_flop_touch.odb \
+	  openroad -no_init -no_splash -exit -db $(TOUCH_DB) tests/cases/spares_flop_touch.tcl \
+	  | tee $(OBJECTS)/spares_flop_touch_clear.log
+	source $(OBJECTS)/vars.sh && ! openroad -no_init -no_splash -exit -db $(OBJECTS)/spares_flop_touch.odb \
+	  scripts/check_floorplan.tcl > $(OBJECTS)/spares_flop_touch.log 2>&1
+	flop=$$(sed -n 's/^Cleared dont_touch on \([^ ]*\)$$/\1/p' $(OBJECTS)/spares_flop_touch_clear.log) && \
+	  test -n "$$flop" && grep "^FAIL [0-9]* faults in the [0-9]* spare flops" $(OBJECTS)/spares_flop_touch.log | \
+	  grep -F "$$flop is not dont_touch after global routing"
+	! grep "^FAIL" $(OBJECTS)/spares_flop_touch.log | grep -v "spare flops"
 
 # SPARE CELLS
 # The spare check runs on the final database. SPARES_DB can point at an earlier stage or at an ECO's database.
@@ -158,6 +182,21 @@ check_spares_bad: $(SPARES_DB) $(OBJECTS)/vars.sh
 	pin=$$(sed -n 's/^Tied \([^ ]*\) .*/\1/p' $(OBJECTS)/spares_flop_enable_tie.log) && test -n "$$pin" && \
 	  grep "^FAIL [0-9]* spare flops" $(OBJECTS)/spares_flop_enable.log | grep -F "$$pin"
 	! grep "^FAIL" $(OBJECTS)/spares_flop_enable.log | grep -v "spare flops"
+
+# The check must fail on the floating-input rule once one spare gate is used with an input left open (a scratch
+# copy in the build folder; the database it reads is not changed), and on nothing but that pin: the block-wide
+# floating-input rule names the same pin.
+check_spares_floating_bad: $(SPARES_DB) $(OBJECTS)/vars.sh
+	source $(OBJECTS)/vars.sh && BAD_DB=$(OBJECTS)/spares_used_floating.odb \
+	  openroad -no_init -no_splash -exit -db $(SPARES_DB) tests/cases/spares_used_floating.tcl \
+	  | tee $(OBJECTS)/spares_used_floating_edit.log
+	source $(OBJECTS)/vars.sh && ! SPARES_REPORT=$(OBJECTS)/spares_used_floating.rpt \
+	  openroad -no_init -no_splash -exit -db $(OBJECTS)/spares_used_floating.odb scripts/check_spares.tcl \
+	  > $(OBJECTS)/spares_used_floating.log 2>&1
+	pin=$$(sed -n 's/^Left \([^ ]*\) open;.*/\1/p' $(OBJECTS)/spares_used_floating_edit.log) && test -n "$$pin" && \
+	  grep "^FAIL 1 inputs of used spares float or have no driver" $(OBJECTS)/spares_used_floating.log | \
+	  grep -F "$$pin (open)" && \
+	  ! grep "^FAIL" $(OBJECTS)/spares_used_floating.log | grep -v -F "$$pin (open)"
 
 # The spare groups follow the final cell density of an earlier run. DENSITY_RUN names that run in the table.
 DENSITY_DB ?= $(RESULTS)/6_final.odb
@@ -381,7 +420,8 @@ power_ratio_%: $(POWER_NETLIST) $(POWER_SPEF) $(OBJECTS)/vars.sh $(FAST_DESIGN)
 
 # Every own check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS = scan_sim reset_xcheck $(addprefix clock_report_,$(GRADES)) cell_shares $(addprefix power_ratio_,$(GRADES)) \
-  check_spares check_spares_bad
+  check_spares check_spares_bad check_spares_floating_bad $(addprefix check_floorplan_at_,$(FLOORPLAN_STAGES)) \
+  check_floorplan_touch_bad
 
 own_checks: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -1265,12 +1265,23 @@ Our floorplan check requires the following of the spares.
 * Every 10 um tile with 20 cells or more has a group within 20 um, and no bin has more than twice
   the block's average number of cells for each group.
 * Every flop has D on its tie net, SE from ``scan_en``, and CLK on a gated clock of ``clk`` or on
-  ``ring_clk``, shared by at least a quarter of its 16 nearest registers. It is dont_touch below
-  a built tree and not before, and once the chains are stitched it sits on a chain of its own
-  clock.
+  ``ring_clk``, shared by at least a quarter of its 16 nearest registers. It is dont_touch once
+  the database holds global-route guides or wires and not before, because the flow sets the mark
+  at the end of global routing, after its repair. Once the chains are stitched it sits on a chain
+  of its own clock.
+* Fill and decap cells are left out of the utilization, so that the check holds a final
+  database to the same ceiling as a placed one.
+
+The own checks of ``make signoff`` run the floorplan check on the tree's database and on the final
+one. Three bad inputs must fail it on the spares alone: the west quarter's groups removed
+(``make check_floorplan_bad``), one spare flop's clock cut (``make check_floorplan_flop_bad``) and,
+on the final database, one spare flop's dont_touch mark cleared (``make check_floorplan_touch_bad``).
 
 The spare check (``make check_spares``) holds the final database, or an ECO's, to the same rules
-for the flops, free or used.
+for the flops, free or used. Its bad inputs are a spare flop's scan enable tied low
+(``make check_spares_bad``) and a scratch copy of the final database in which one spare gate is
+used with an input left open (``make check_spares_floating_bad``, made by
+``tests/cases/spares_used_floating.tcl``). The released database is only read.
 
 Clock tree
 ==========

@@ -95,6 +95,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  # Fill and decap cells (CORE_SPACER) come after routing and take the rest of the rows, so a final database is
+  # held to the same ceiling as a placed one.
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] eq "CORE_WELLTAP"} {
     lappend taps $inst
@@ -530,9 +535,22 @@ result [expr {[llength $faults] == 0}] "[llength $faults] faults in the spare gr
 # SPARE FLOPS
 # Each group's flop has D on the tie net and scan enable from scan_en. Its clock comes from clk through a gate (a
 # region's gated clock) or from ring_clk, and at least a quarter of the 16 registers nearest to it share that clock.
-# The quarter allows for groups at the edge of the ring node, which sit among both clocks. The flop is dont_touch
-# once the tree is built and not before, because the tree builder stops on a dont_touch sink. Once the chains are
-# stitched it must be on a chain of its own clock, and before that its scan input is tied like every other flop's.
+# The quarter allows for groups at the edge of the ring node, which sit among both clocks. The flow makes the flop
+# dont_touch at the end of global routing, after its repair, because the tree builder stops on a dont_touch sink
+# and hold repair skips a dont_touch cell's pins. From then on the database holds global-route guides or wires, so
+# the flop is dont_touch where they are and not where they are not. Once the chains are stitched it must be on a
+# chain of its own clock, and before that its scan input is tied like every other flop's.
+proc has_routes {block} {
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0 || [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set globally_routed [has_routes $block]
+puts "INFO global-route guides or wires: [expr {$globally_routed ? "present" : "none"}]"
+
 proc single_input {inst} {
   set inputs {}
   set outputs 0
@@ -657,12 +675,10 @@ dict for {group entry} $spare_flops {
     }
   }
 
-  set tree_built [expr {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL" &&
-    ![is_clock_gate [[$clock_net getFirstOutput] getInst]]}]
-  if {$tree_built && ![$flop isDoNotTouch]} {
-    lappend flop_faults "$name is not dont_touch below a built tree"
-  } elseif {!$tree_built && [$flop isDoNotTouch]} {
-    lappend flop_faults "$name is dont_touch before the tree"
+  if {$globally_routed && ![$flop isDoNotTouch]} {
+    lappend flop_faults "$name is not dont_touch after global routing"
+  } elseif {!$globally_routed && [$flop isDoNotTouch]} {
+    lappend flop_faults "$name is dont_touch before global routing"
   }
 
   set scan_input [[$flop findITerm SI] getNet]

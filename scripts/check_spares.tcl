@@ -324,7 +324,19 @@ result [expr {[llength $faults] == 0}] "[llength [concat {*}[dict values $used]]
 
 # SPARE FLOPS
 # Free or used, a spare flop must stay a working scan flop: scan enable from scan_en, a clock from clk through a gate
-# or from ring_clk, and a place on a chain of that clock. A free one is placed and dont_touch below the built tree.
+# or from ring_clk, and a place on a chain of that clock. A free one is placed, and dont_touch once the database holds
+# global-route guides or wires, since the flow sets the mark at the end of global routing.
+proc has_routes {block} {
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0 || [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set globally_routed [has_routes $block]
+say "NOTE global-route guides or wires: [expr {$globally_routed ? "present" : "none"}]"
+
 proc single_input {inst} {
   set inputs {}
   set outputs 0
@@ -440,10 +452,8 @@ foreach {table state} [list $free_flops free $used_flops used] {
         lappend faults "$name is on chain [lindex [dict get $chained $name] 0] with clocks\
           [lindex [dict get $chained $name] 1]"
       }
-      set tree_built [expr {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL" &&
-        ![is_clock_gate [[$clock_net getFirstOutput] getInst]]}]
-      if {$state eq "free" && $tree_built && ![$inst isDoNotTouch]} {
-        lappend faults "$name is not dont_touch below a built tree"
+      if {$state eq "free" && $globally_routed && ![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont_touch after global routing"
       }
     }
   }

@@ -16,7 +16,10 @@ set net [$pin getNet]
 if {$net eq "NULL"} {
   error "[$flop getName]/CLK is already open"
 }
+# dont_touch is lifted for the cut and set back, so that only the clock is wrong.
+set held [$flop isDoNotTouch]
 $flop setDoNotTouch 0
 $pin disconnect
+$flop setDoNotTouch $held
 puts "Disconnected [$flop getName]/CLK from [$net getName]"
 write_db $::env(BAD_DB)
