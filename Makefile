@@ -198,6 +198,24 @@ check_spares_floating_bad: $(SPARES_DB) $(OBJECTS)/vars.sh
 	  grep -F "$$pin (open)" && \
 	  ! grep "^FAIL" $(OBJECTS)/spares_used_floating.log | grep -v -F "$$pin (open)"
 
+# LAYOUT COMPARISON
+# A run that should rebuild an earlier layout is compared with that run's results folder (COMPARE_WITH): netlist
+# and DEF byte for byte, the GDS and SPEF without their time stamps.
+.PHONY: compare_layout compare_layout_bad
+
+compare_layout: $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef
+	test -n "$(COMPARE_WITH)"
+	python3 scripts/compare_layout.py $(COMPARE_WITH) $(RESULTS)
+
+# The comparison must fail on the GDS alone once one point of the GDS is moved by one database unit.
+compare_layout_bad: $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef
+	rm -rf $(OBJECTS)/compare_bad && mkdir -p $(OBJECTS)/compare_bad
+	for view in v def spef; do ln -s $(RESULTS)/6_final.$$view $(OBJECTS)/compare_bad/6_final.$$view; done
+	python3 tests/cases/gds_moved_point.py $(RESULTS)/6_final.gds $(OBJECTS)/compare_bad/6_final.gds
+	! python3 scripts/compare_layout.py $(RESULTS) $(OBJECTS)/compare_bad > $(OBJECTS)/compare_bad.log
+	grep "^FAIL 6_final.gds" $(OBJECTS)/compare_bad.log
+	test $$(grep -c "^PASS" $(OBJECTS)/compare_bad.log) -eq 3
+
 # The spare groups follow the final cell density of an earlier run. DENSITY_RUN names that run in the table.
 DENSITY_DB ?= $(RESULTS)/6_final.odb
 
