@@ -502,3 +502,31 @@ R2-4 moved the fast grade to 870 ps. Five faults were shown, and the plan was ch
      - The floorplan and spare check with its bad-input runs. Scan shift through every chain.
        ``signoff`` ``constrained`` clean (r21). r20 showed that a group's clock chosen before
        legalization can be wrong, so the clock is now joined after it.
+
+Release 2.1
+===========
+
+Release 2.1 keeps the layout of 2.0 and mends one fault of its bench, which r20 and r21 showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2.1-1
+     - The reset sweep moved each event over a fixed 64 core cycles after a core reset (80 for
+       the ring write), while the first configuration transfer after that reset is set mostly by
+       ``ring_clk``. At 941 ps two trials of the ring-reset sweep landed after the transfer, and
+       at 870 ps none did, so the fast grade failed the bench, gatesim, coverage and mutants.
+       The core-reset sweep, 0 to 63 cycles, also fell short of the transfer at its slowest
+       alignment, 70 cycles at 941 ps and 73 at 870 ps.
+     - high
+     - The specification gives the transfer's length at the slowest alignment (38 ``clk`` and
+       3 ``ring_clk`` cycles) and the windows derived from it. Every sweep covers its window in
+       time, 20 ns past the copy, and the ring write can come after the core reset.
+     - ``reset_sweep`` at both grades on the RTL and both netlists, with the outcome counts in
+       the log (r22, r23). The bound itself rests on reading the RTL (README, Open items).

@@ -9,18 +9,22 @@ clocks, resets and register ring are on the north edge, and the scan ports are o
 Port fields and cycle timing are given in the maracaibo-rc interface document, and reset and
 clock behaviour in the maracaibo-rc specification.
 
-These notes describe release 2.0, a new layout with exactly the function of release 1.2, built
-once at 870 ps. It keeps the outline of releases 1.x, so the chip's floorplan slot serves it, but
-its cells, clock tree and wiring are new, and no layout figure of an earlier release holds for
-it. The figures in these notes are marked with their run. Those of r21 come from the clean run of
-release 2.0. Release 1.2, metal ECO 1 on release 1.1, is rebuilt from commit ``3dcd473``, which
+These notes describe release 2.1. Its layout is that of release 2.0, a new layout with exactly
+the function of release 1.2, built once at 870 ps; 2.1 mends only the bench's reset sweep, and its
+clean run (r23) rebuilt the final netlist, DEF and GDS of 2.0 byte for byte. The layout keeps the
+outline of releases 1.x, so the chip's floorplan slot serves it, but its cells, clock tree and
+wiring are new, and no layout figure of an earlier release holds for it. The figures in these
+notes are marked with their run. Those of r21 come from the clean run of release 2.0 and hold for
+2.1 as well, since r23 gave the same layout and the same sign-off figures. Release 1.2, metal ECO 1 on release 1.1, is rebuilt from commit ``3dcd473``, which
 still holds ECO 1's patches, script and sign-off configuration.
 
 Speed grades
 ============
 
-The layout is signed off as two levels, one for each speed grade. Both judge the same final
-database and GDS (``build/flow/results/6_final.*``).
+The one layout is qualified as two parts, one for each speed grade. Each is signed off as a level
+of its own, and both judge the same final database and GDS (``build/flow/results/6_final.*``).
+Either grade may be placed in the chip from the same GDS, LEF, netlist, SPEF and Liberty views;
+only the SDC and the clock that the chip gives the block differ.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +33,7 @@ database and GDS (``build/flow/results/6_final.*``).
      - Grade
      - ``clk`` in ``func``
      - Configuration
-     - Sign-off in r21
+     - Sign-off in r23 (release 2.1)
    * - ``maracaibo_rc``
      - 1.0625 GHz
      - 941 ps
@@ -39,7 +43,7 @@ database and GDS (``build/flow/results/6_final.*``).
      - 1.15 GHz
      - 870 ps
      - ``signoff/maracaibo_rc_fast.toml``
-     - SIGNOFF OPEN on the pending reset sweep, FAIL with ``--release``
+     - SIGNOFF PASS, and PASS with ``--release``
 
 The fast level's design file, ``build/fast/design.json``, is made by ``make`` from
 ``design.json`` with the core period set to 0.870 ns (``scripts/design_grade.py``), so that its
@@ -47,13 +51,12 @@ bench and power runs take that period. The GDS, LEF, netlist, SPEF and the timin
 FF are shared by both grades. Only the constraints differ, so the chip integrator picks the SDC of
 its grade (see Hand-off views).
 
-One check of the fast grade is not met and stands in the pending list (``tb/pending``). The
-bench's ``reset_sweep`` run sweeps a ring reset over the 64 core cycles after a core reset, and
-at 870 ps its last offset (62 cycles) comes 54 ns after the core reset. That is before the
-configuration transfer that follows the core reset has completed, so no offset lands on the old
-set and the run fails. At 941 ps the same sweep straddles the end of the transfer, and offsets
-60 and 62 land on the old set. The RTL and its cycles are the same at both grades, and the bench
-is locked, so the miss stays listed.
+In release 2.0 the fast grade was not signed off: the bench's ``reset_sweep`` run swept a ring
+reset over a fixed 64 core cycles after a core reset, which at 870 ps ended before the
+configuration transfer that follows the core reset. Release 2.1 sizes every sweep of that run in
+time from the transfer's length at the slowest alignment of the clocks (maracaibo-rc
+specification, Crossings), and the pending list is empty at both grades. The RTL, constraints and
+layout are those of 2.0.
 
 Pins
 ====
@@ -397,9 +400,9 @@ of the ring back to the master. The chip's ring order therefore decides which ho
 which pipeline, and software must use the same order.
 
 Bits 7:0 of ``ID`` count the revisions that software can see: 1 in release 1.1 (0x52430001)
-and 2 in release 1.2 (0x52430002). Release 2.0 also reads 0x52430002, because software sees
-exactly the block of release 1.2, so ``ID`` tells neither release 2.0 from 1.2 nor one grade from
-the other.
+and 2 in release 1.2 (0x52430002). Releases 2.0 and 2.1 also read 0x52430002, because software
+sees exactly the block of release 1.2, so ``ID`` tells neither release 2.0 or 2.1 from 1.2 nor one
+grade from the other. Releases 2.0 and 2.1 are the same layout.
 
 Configuration written on the ring is applied at the next frame start. A write takes effect at a
 frame if its last byte reaches the node at least 100 ns before that frame starts. ``FULLNESS``

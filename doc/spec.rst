@@ -25,8 +25,9 @@ of 1.1, metal revision 2, made with the spare cells and signal wiring alone. It 
 functions: a floor on the history ratio (see Count booking) and the value of the ``ID`` register.
 Release 2.0 is a new base with exactly the function of release 1.2, whose ratio floor and ``ID``
 of 0x52430002 are now in the RTL itself. It is laid out once at 870 ps and signed off from that
-layout at two speed grades (see Speed grades). Everything else in this document holds for every
-release.
+layout at two speed grades (see Speed grades). Release 2.1 keeps that layout and changes only
+the bench's reset sweep, whose windows are now set in time (see First transfer after a reset).
+Everything else in this document holds for every release.
 
 Units
 =====

@@ -300,6 +300,26 @@ ECO and sign-off rows extracted parasitics with propagated clocks.
      - 0
      - 55,787 (890 spares)
      - 8,070 cells + 4,213 macros
+   * - r22, reset sweep in time
+     - the bench of ``22b9b17`` at both grades through ``signoff``: every run passes, the ring write lands 27 to 37 trials and the ring reset 16 to 33 on each side of the transfer; coverage and mutants pass at 870 ps
+     - 4
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r23, release
+     - clean run of release 2.1: SIGNOFF PASS and ``--release`` SIGNOFF PASS at both grades, own checks pass, final netlist, DEF, database and GDS equal to r21's, hand-off views built and loaded
+     - 4
+     - +59.7 at 941 ps, +20.0 at 870 ps
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 55,787 (890 spares)
+     - 8,070 cells + 4,213 macros
 
 Records: ``r01_first_synthesis.rst`` (cell counts and the lane count), ``r02_first_placement.rst``
 (controller arithmetic), ``r03_row_end_drain.rst`` (bench drain bound),
@@ -317,5 +337,8 @@ the base), ``r17_release.rst`` (the clean run of release 1.2), ``r18_trial_870.r
 at 870 ps through global route, worst paths by unit, the SLVT budget), ``r19_trial_slvt.rst`` (the
 speed swap through the hold ECO, the idle check at 941 ps), ``r20_first_clean_run.rst`` (the
 first clean run of 2.0 and its three faults), ``r21_release.rst`` (the clean run of release 2.0,
-before and after against 1.2).
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both grades in r21.
+before and after against 1.2), ``r22_reset_sweep_windows.rst`` (the reset sweep sized in time:
+the bench diff, windows, outcomes and times at both grades), ``r23_release.rst`` (the clean run
+of release 2.1, its layout compared with r21's, gate-level times, the checks left open by 2.0).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both grades in r23,
+which equal r21's.

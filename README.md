@@ -9,14 +9,16 @@ four candidate lanes. The core clock is gated at two levels, a region gate for e
 lanes and control and a stage gate for each register group below them.
 
 Release 2.0 is a new base with exactly the function of release 1.2. It is laid out once, at
-870 ps, and that one layout is signed off in two speed grades:
+870 ps, and that one layout is signed off in two speed grades. Release 2.1 is the same layout with
+the bench's reset sweep sized in time, so that it serves both grades, and both grades are signed
+off:
 
 | level | grade | `clk` in `func` | configuration |
 | --- | --- | --- | --- |
 | `maracaibo_rc` | 1.0625 GHz | 941 ps | `signoff/maracaibo_rc.toml`, the specification's limits |
 | `maracaibo_rc_fast` | 1.15 GHz | 870 ps | `signoff/maracaibo_rc_fast.toml`, the same limits with the period, port budgets and SRAM power at 870 ps |
 
-![final layout of release 2.0](runs/final.png)
+![final layout of release 2.1, the layout of 2.0](runs/final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst` and the notes for chip integration are
@@ -24,11 +26,11 @@ review table is `doc/design_review.rst` and the notes for chip integration are
 
 ## Targets and results
 
-Release 2.0 reaches GDS in r21, the clean run of `make signoff` in a fresh clone. At 941 ps
-`signoff run` gives **SIGNOFF PASS** in both modes, and so does `signoff run --release`. At
-870 ps every check that the bench does not feed passes, setup and hold included, but the locked
-bench's reset sweep fails at that period, so the fast grade stands at SIGNOFF OPEN and is **not
-signed off** (see Open items). Every own check passes at both periods.
+Release 2.1 reaches GDS in r23, the clean run of `make signoff` in a fresh clone. At both grades
+`signoff run` gives **SIGNOFF PASS** in both modes, and so does `signoff run --release`, with an
+empty pending list. Every own check passes at both periods. The final netlist, DEF and GDS of r23
+are byte for byte those of r21 (release 2.0), so the layout figures below are the same in both
+runs.
 
 | target (the specification's) | 941 ps grade (`maracaibo_rc`) | 870 ps grade (`maracaibo_rc_fast`) |
 | --- | --- | --- |
@@ -47,11 +49,11 @@ signed off** (see Open items). Every own check passes at both periods.
 | static IR drop at most 3% per rail (2.5 and 2.71 mW for each SRAM) | 2.20% on VDD, 1.54% on VSS (sign-off) | 2.38% on VDD, 1.66% on VSS |
 | signals on M1 to M7, power on M8 and M9 | held (sign-off routing) | same |
 | scan shift through every chain, no unknown control output after reset | pass on all four chains with the spare flops (own checks on the final netlist) | same netlist |
-| bench, coverage and mutants | every run passes on the RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30, control mutants 18 of 20 | every run but `reset_sweep` passes on the RTL and both netlists; coverage and mutants stop on that run (pending) |
+| bench, coverage and mutants | every run passes on the RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30, control mutants 18 of 20 | the same: every run passes on the RTL and both netlists; line 100%, branch 99.78%; mutants 27 of 30, control mutants 18 of 20 |
 
-Figures come from r21 (see its run record): `build/signoff/maracaibo_rc/report.json` and
+Figures come from r23 (see its run record): `build/signoff/maracaibo_rc/report.json` and
 `build/signoff/maracaibo_rc_fast/report.json` for the sign-offs and `build/flow/reports/` for the
-own checks. `runs/signoff.csv` holds the figures that r21 recorded for both grades. The DRC deck
+own checks. `runs/signoff.csv` holds the figures that r23 recorded for both grades. The DRC deck
 ran on 50 of the die's 247 windows, as `signoff` samples them, and no LVS deck exists for ASAP7
 (`signoff` traces the GDS's metal to the cells' pins instead). SRAM power comes from the
 fakeram's typical view only, so every figure that includes it is an estimate, and the power
@@ -93,16 +95,14 @@ after placement, get their share.
 
 ## Open items and known weaknesses
 
-- **The fast grade is not signed off.** At 870 ps the locked bench's `reset_sweep` run fails, and
-  so do the same run on both netlists and the coverage and mutant runs, which need every bench run
-  to pass (`tb/pending`). The run sweeps a ring reset over the 64 core cycles after a core reset;
-  at 870 ps its last offset comes 54 ns after the core reset, before the configuration transfer
-  ends, so no offset lands on the old set. At 941 ps offsets 60 and 62 do. The RTL and its cycles
-  are the same at both grades, and every other check of the fast grade passes, timing included.
-  A sweep counted in ring cycles, or in nanoseconds, would need a change of the locked bench.
-- **The locked bench names release 1.2's case folder.** It reads `build/eco1/src/tests/cases/`,
-  where release 1.2's patched copy kept its cases. `make bench_cases` links that path to
-  `tests/cases`, so a bench run from a checkout without `make` finds no cases.
+- **The reset sweep's windows rest on a bound found by reading the RTL.** The specification's
+  length of the first configuration transfer after a reset (38 `clk` and 3 `ring_clk` cycles at
+  the slowest alignment) was derived from the crossing's RTL step by step; no proof or
+  simulation at the slowest alignment checks it. The bench runs the two clocks at one fixed phase,
+  where the copy came about 56 ns after the release (r22), inside the bound of 63 to 66 ns. The
+  bench prints how many trials of each sweep landed on each side of the transfer (27 to 37 for the
+  ring write and 16 to 33 for the ring reset, r22) but does not fail below a count, because the
+  2.1 change is held to the windows; a run with one trial on a side still passes.
 - **The latency table's worst case is a sum of budgets.** The directed run of the 136-beat case
   with an idle reader measures 154 cycles, one under the bench's 155, where the table sums its
   stages to 163. No cycle was added in 2.0, so the margin of 7 cycles is unused.
@@ -117,13 +117,13 @@ after placement, get their share.
   renames such codes before reading (r20). The renaming is tested only by the runs it enabled.
 - **Spare flops.** Each takes the clock that most of its nearest gated or ring registers have,
   after legalization. The floorplan check allows a flop whose clock a quarter of its 16 nearest
-  registers have, so a group at the edge of the ring node may get either clock. The spare check's
-  bad input for a floating input of a used spare (`tests/cases/spares_floating.tcl`) needs a
-  database where an ECO has used a spare, and none exists for 2.0, so it was not run; the flop's
-  bad inputs were. The floorplan check holds a spare flop to dont_touch below a built tree, which
-  the flow sets only after the global-route repair, so it would fail on the tree's database if
-  run there. The density table that sizes the groups is r17's (release 1.2 at 941 ps) and should
-  be made again from r21's final database for the next base.
+  registers have, so a group at the edge of the ring node may get either clock. The floorplan and
+  spare checks tell a database after global routing by its guides or wires; a database whose
+  routing was removed would be judged as placed. The density table that sizes the groups is r17's
+  (release 1.2 at 941 ps). It stays in 2.1, whose layout is that of 2.0, and should be made again
+  from r21's final database for the next base. The older floating-input case
+  (`tests/cases/spares_floating.tcl`) needs a database in which an ECO has used a spare; the case
+  that 2.1 adds makes its own.
 - **Mutants.** Two mutants of the draw change only power, and the bench cannot see them: the lanes
   gate's enable stuck at 1 (`rc_clock_gate.v` line 9, survivor 14) and the control region's open
   condition stuck at 1 (`rc_region_gate.v` line 16, survivor 17). `make gate_probe` (in CI) fails
@@ -170,7 +170,7 @@ KLayout and Python 3 with pytest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (about 18 minutes on 15 cores): the model's tests, the gate probe with the directed latency run, the mutant proofs, `signoff run --only lock,design,bench,coverage,mutants` at 941 ps and `--only lock,design,bench` at 870 ps, the flow at 870 ps through global and detailed placement with its constraint, macro and supply checks, the floorplan, spare-cell and scan-readiness check with its two bad-input runs, and `signoff run --early` of both grades on the placed database |
+| `make ci` | the test command that CI runs (about 20 minutes on 15 cores, 25 beside a layout run): the model's tests, the gate probe with the directed latency run, the mutant proofs, `signoff run --only lock,design,bench,coverage,mutants` at 941 ps and `--only lock,design,bench` at 870 ps, the flow at 870 ps through global and detailed placement with its constraint, macro and supply checks, the floorplan, spare-cell and scan-readiness check with its two bad-input runs, and `signoff run --early` of both grades on the placed database |
 | `make bench` | the top-level bench through `signoff`, at both grades |
 | `make gate_probe` | the region-gate probe, a bench top that aims a transfer at each gate's closing edge, and the directed run of the 136-beat case with an idle reader, which fails above 170 cycles |
 | `make formal` | the equivalence proofs of the surviving mutants, each with a control that must fail |
@@ -178,18 +178,18 @@ KLayout and Python 3 with pytest.
 | `make place` | synthesis, floorplan, power grid, global and detailed placement in `build/flow`, at 870 ps |
 | `make scan`, `make cts`, `make grt`, `make route`, `make vt`, `make eco`, `make final`, `make gds` | scan stitching, clock tree with timing repair, global route with repair and fill, detailed route, the speed swap and Vt swap for leakage, the hold ECO on the extracted database, the final database with its DEF, netlist and SPEF, and the GDS |
 | `make signoff` | everything above from the committed files, then `signoff run` of both grades with every check in both modes, and the project's own checks |
-| `make own_checks` | the own checks on the final database: scan shift, four-state reset, clock insertion, skew, slew and gate enables at both periods, gated-flop and SLVT shares, the power ratios at both periods, and the spare check with its bad-input run |
+| `make own_checks` | the own checks on the final database: scan shift, four-state reset, clock insertion, skew, slew and gate enables at both periods, gated-flop and SLVT shares, the power ratios at both periods, the spare check with its two bad-input runs, and the floorplan check on the tree's and the final database with the bad-input run of a cleared dont_touch mark |
 | `make hold_buffers` | the hold buffers of the final database by class, and those of the ECO |
 | `make hold_endpoints` | hold at FF endpoint by endpoint on any stage's database (`HOLD_DB`, `HOLD_PARASITICS`), for `scripts/hold_compare.py` |
 | `make handoff` | the integration views into `build/handoff`, each loaded once, with the check of drivers without parasitics and its bad-input run |
-| `make check_floorplan`, `make check_floorplan_bad`, `make check_floorplan_flop_bad`, `make early`, `make image` | floorplan rules with the spare cells, the same check on a database without the west quarter's spares and on one with a spare flop's clock cut (each must fail), early sign-off of both grades and the layout picture |
+| `make check_floorplan`, `make check_floorplan_bad`, `make check_floorplan_flop_bad`, `make check_floorplan_touch_bad`, `make early`, `make image` | floorplan rules with the spare cells, the same check on a database without the west quarter's spares, on one with a spare flop's clock cut and on a final database with a spare flop's dont_touch mark cleared (each must fail), early sign-off of both grades and the layout picture |
+| `make check_spares`, `make check_spares_bad`, `make check_spares_floating_bad` | the spare check on the final database, and on two scratch copies that must fail: a spare flop's scan enable tied low, and a spare gate used with an input left open |
+| `make compare_layout COMPARE_WITH=FOLDER`, `make compare_layout_bad` | the final netlist and DEF byte for byte, and the GDS and SPEF without their time stamps, against another run's results folder; the bad-input run moves one GDS point and must fail on the GDS alone |
 | `make spare_density DENSITY_RUN=NAME` | the table of final cells per bin that sizes the spare groups, from a final database |
 
 `build/` is a plain folder or a link to a cache folder; every result is rebuilt from the committed
 files, and a stage is redone when the content of its inputs changes. The bench reads its cases
-from `build/eco1/src/tests/cases/`, the folder of release 1.2's patched copy, which the locked
-bench names; `make bench_cases` links that path to `tests/cases`, and every target that runs the
-bench makes the link first.
+from `tests/cases/`.
 
 ## Release
 
@@ -200,7 +200,8 @@ Each release is named by its commit on main.
 | 1.0 | `84b30a0` | r13, in a fresh clone at `2078a80` | first sign-off at every target |
 | 1.1 | `6ff5477` | r15, in a fresh clone at `6ff5477` | hold and setup of 10 ps or more, an ECO that adds buffers and routes clean, 102 spare cell groups, the clock budget derived again |
 | 1.2 | `3dcd473` | r17, in a fresh clone at `d53c191`, hand-off at `3dcd473` | metal ECO 1 on the base layers of 1.1: the ratio floor at 0x1000 and metal revision 2 in `ID`, with spare cells and metal alone |
-| 2.0 | `efb26f8` | r21, in a fresh clone at `caeb80f`, hand-off at `efb26f8` | a new base at 870 ps with 1.2's function, signed off at 941 ps and at 870 ps; SLVT by a speed swap; a scan flop in every spare group |
+| 2.0 | `efb26f8` | r21, in a fresh clone at `caeb80f`, hand-off at `efb26f8` | a new base at 870 ps with 1.2's function, signed off at 941 ps; the 870 ps grade not signed off (the bench's reset sweep); SLVT by a speed swap; a scan flop in every spare group |
+| 2.1 | `f3461c3` | r23, in a fresh clone at `a0dccfe`, comparison, `--release` and hand-off at `f3461c3` | the layout of 2.0, unchanged, with the reset sweep sized in time; both grades signed off; the floorplan check's dont_touch rule follows global routing; bad-input runs for a cleared dont_touch mark and a used spare with an open input |
 
 Release 2.0 is a new base, and its commit builds it. In r21, in a fresh clone of `caeb80f` with
 an empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` went from synthesis to GDS,
@@ -214,6 +215,17 @@ no `CORE_PERIOD`. Commit `efb26f8` passes the period to it and changes nothing e
 handoff` run again at `efb26f8` on the same build built and loaded every view of both grades.
 Release 2.0 is therefore named by `efb26f8`, with the fast grade not signed off. The commits after
 it add only the run records, `runs/signoff.csv`, the layout picture and the documents.
+
+Release 2.1 is named by `f3461c3`. In r23, in a fresh clone of `a0dccfe` with an empty build
+folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` went from synthesis to GDS, both
+sign-offs and every own check without a stop, in 148 minutes, with SIGNOFF PASS at both grades.
+Commit `f3461c3`, which adds only the layout comparison and its bad-input run, was then pulled
+into the clone. There `make compare_layout` against r21's results folder found the final netlist
+and DEF equal byte for byte and the GDS and SPEF equal but for their time stamps, and its
+bad-input run failed on the GDS alone. `signoff run --release` gave SIGNOFF PASS at both grades
+with an empty pending list, and `make handoff` built and loaded every view of both grades. The
+commits after `f3461c3` add only the run records and the documents. The layout picture is r21's,
+which is the same layout.
 
 Release 1.2 is metal ECO 1 on the final database of 1.1. Its patches, ECO script and sign-off
 configuration are not on main any more: a checkout of `3dcd473` rebuilds 1.1 and 1.2 with `make
