@@ -404,9 +404,9 @@ and 2 in release 1.2 (0x52430002). Releases 2.0 and 2.1 also read 0x52430002, be
 sees exactly the block of release 1.2, so ``ID`` tells neither release 2.0 or 2.1 from 1.2 nor one
 grade from the other. Releases 2.0 and 2.1 are the same layout.
 
-Configuration written on the ring is applied at the next frame start. A write takes effect at a
-frame if its last byte reaches the node at least 100 ns before that frame starts. ``FULLNESS``
-and ``COUNTERS`` are copies from the core and are at most one handshake round old.
+Configuration written on the ring is applied at the next frame start, and ``FULLNESS`` and
+``COUNTERS`` are copies from the core. How long before a frame a write must reach the node, and
+how old the values of a status read are, is given in maracaibo-rc interface, Register map.
 
 What the encoder must do
 ========================

@@ -257,10 +257,9 @@ A beat that arrives outside a frame without ``frame_first`` is accepted and disc
 Inside a frame, ``frame_first`` is ignored and the beat is taken as data. A frame ends with the
 ``s_coef_tlast`` of its last CTU.
 
-A frame starts in the cycle in which its held first beat is taken from the holding register. This
-needs a pending frame command, and the previous frame's last decision must have been transferred
-(or no frame has run since the core reset). The earliest start is the cycle after the first
-beat's transfer, and the cycle after the last decision's transfer.
+A frame starts in the cycle after the last of three transfers: its first beat, its command and
+the previous frame's last decision (where a frame has run since the core reset). In that cycle
+the held first beat is taken from the holding register.
 
 Frame command
 =============
@@ -334,10 +333,11 @@ Decision
      - From the frame command.
 
 Bits 39:30 form the tag ``{epoch, parity, row}``. ``m_dec_valid`` rises with stable data and
-stays high until ``m_dec_ready`` is sampled high. It falls in the cycle after the transfer, and
-decisions are at least 12 cycles apart. There is exactly one decision per row, in row order. The
-decision of a row leaves at most 170 cycles after the row's last beat is transferred, provided
-that ``m_dec_ready`` is high from that beat to the transfer.
+stays high until ``m_dec_ready`` is sampled high. It falls in the cycle after the transfer.
+``m_dec_valid`` rises at least 9 + ceil(LANES / 2) cycles (11 with four lanes) after the previous
+decision's transfer. There is exactly one decision per row, in row order. The decision of a row
+leaves at most 170 cycles after the row's last beat is transferred, provided that
+``m_dec_ready`` is high from that beat to the transfer.
 
 Row bit count
 =============
@@ -449,8 +449,8 @@ follow each other without a gap.
 Each node forwards every byte one ``ring_clk`` cycle later. The first node after the ring master
 is reached with hop 0, the next with hop 1, and so on, so both encoder instances are identical
 and are told apart only by their place on the ring. If ``ring_in_valid`` drops inside a packet,
-the partial packet is forwarded as received and not executed. A write to a read-only or unmapped
-address changes nothing, and a read of an unmapped address returns 0.
+the bytes that arrived are forwarded as for a whole packet, and nothing is executed. A write to a
+read-only or unmapped address changes nothing, and a read of an unmapped address returns 0.
 
 Register map
 ------------
@@ -516,11 +516,17 @@ ignored on write.
      - 0
 
 Writes land in shadow registers. The core copies the whole set over the crossing and applies it
-at the next frame start. A write whose byte 5 reaches the node at least 100 ns before a frame
-starts is in effect for that frame. The bound covers the rest of a handshake round in progress
-and the next copy, at most nine ``ring_clk`` and seven ``clk`` cycles, including one cycle of
-synchronizer uncertainty at each crossing and one ``clk`` cycle for the core's clock region to
-open. The status registers are at most one round old.
+at the next frame start. A write whose byte 5 reaches the node at least 100 ns before the ``clk``
+edge that ends the frame's start cycle is in effect for that frame. The bound covers the rest of
+a handshake round in progress and the next copy, at most nine ``ring_clk`` and seven ``clk``
+cycles, including one cycle of synchronizer uncertainty at each crossing and one ``clk`` cycle
+for the core's clock region to open.
+
+A status read returns the core's values of at most 100 ns before its byte 2 arrives. The core
+loads its status when it raises ``req``, the ring side copies it at most 3R later, and a
+handshake round lasts at most 3R + 4P + max(32P, 3R + 3P), with P the ``clk`` and R the
+``ring_clk`` period (maracaibo-rc specification, Crossings, First transfer after a reset). The
+values are therefore at most 96.6 ns old at 941 ps and 96.1 ns at 870 ps.
 
 During ``ring_rst_n`` the node ignores its input and ``ring_out_valid`` is low. After the reset
 the node takes a byte as the start of a packet only after ``ring_in_valid`` has been low for a
@@ -577,8 +583,9 @@ Where two requests meet on one register or resource, the outcome is as follows. 
        that cycle or later are not included. The sums are taken at the earliest two cycles after
        the previous decision's transfer.
    * - Decision update and count update of ``F`` in one cycle
-     - Both terms are added and the sum is clamped once. The decision's term lands ten cycles
-       after its sums are taken, which is the first cycle of ``m_dec_valid``.
+     - Both terms are added and the sum is clamped once. The decision's term lands
+       7 + ceil(LANES / 2) cycles (nine with four lanes) after its sums are taken, which is the
+       first cycle of ``m_dec_valid``.
    * - Count and the transfer of its own decision in one cycle
      - The count is compared before the entry exists and is dropped. An entry is matched by
        counts transferred from the cycle after its decision's transfer.
@@ -611,12 +618,13 @@ Where two requests meet on one register or resource, the outcome is as follows. 
        ``COUNTERS`` read in two packets may come from different copies.
    * - Ring write and ``ring_rst_n``
      - A write completed before the reset is lost, and the register returns to its reset value.
+       For the 100 ns rule the reset values count as written at the release of ``ring_rst_n``.
    * - ``rst_n`` and an in-flight transfer on any core port
      - The transfer is lost (see Resets at the ports).
    * - Beat with ``frame_first`` inside a frame
      - Taken as data of the current frame.
    * - Frame start and the previous frame's last decision
-     - The frame starts at the earliest in the cycle after that decision's transfer.
+     - The frame starts after that decision's transfer, in the cycle given in Handshake.
 
 Verification notes
 ==================

@@ -322,9 +322,10 @@ booked count does the following.
    ``row = written_rows[parity]``, then ``written_rows[parity]`` becomes ``row + 1``.
 #. The entry is removed from the table.
 
-``B16`` in both updates is taken from the active configuration at the time of the update. The
-ratio is actual over estimated bits in Q2.14, because ``count * 2^14 / (E / 16)`` equals
-``count * 2^18 / E``.
+``B16`` in both updates is taken from the active configuration at the time of the update. An
+update that lands at the end of a frame's start cycle or of the cycle after it still uses the
+previous frame's ``buffer_size``. The ratio is actual over estimated bits in Q2.14, because
+``count * 2^14 / (E / 16)`` equals ``count * 2^18 / E``.
 
 In release 1.1 a count far below its estimate stores a ratio near 0. The same row of the next
 frame is then corrected to about 0 at every lane, all lanes tie, and the row takes the highest
